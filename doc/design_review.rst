@@ -1,0 +1,209 @@
+=============
+Design review
+=============
+
+Before design work the architecture was checked against the requirements by working concrete cases through
+it. Each row below is a case that failed, with its severity, the fix now in the specification, and the test
+or run that covers it. Rows R1 to R15 come from the first review of the plan and rows C1 to C6 from the
+second. The run column names the testbench run family, or the flow check, that holds the case.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 8 27 27 23 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test case
+     - Run
+   * - R1
+     - serious
+     - At the fastest line rate a cell's last pixel line is one 30-pixel run (32 words) and its closing line
+       is empty. The closing line's END arrives 21 cycles after the last line's, but that line's emission
+       runs 69 cycles from its END, so the closing line waits 48 cycles. The decision comes at 152 cycles
+       and the pulse 20 to 60 cycles late.
+     - The labeler reads run headers from the FIFO ahead of the emitter. Each line is stamped when its END
+       crosses, and the stamp is the closure time. A closing slot's fold goes first and passes its record
+       straight on. The worst case is now 116 cycles, for lines of 32 runs, and about 60 for
+       ordinary cells.
+     - Fastest line rate, a long last line and an empty closing line, measuring decision_cycles and
+       pulse_error_cycles. The same with seven other slots folding on the closing line.
+     - latency
+   * - R2
+     - serious
+     - A 50-pixel cell of mean intensity 100 has Cxx near 1e8, six times 2^24, and a cell 30 pixels across
+       near 2^38. Saturated to 24 bits, all such cells read the same value and no node can split them.
+     - Features and thresholds use a 24-bit order-preserving float (sign, 5-bit exponent, 18-bit
+       mantissa) that compares as a signed integer.
+     - Two cells that differ only in second moments above 2^24, with a tree that must separate them.
+     - spi_tree
+   * - R3
+     - serious
+     - Cells in slots 0 and 1 join on line 10. From line 11 slot 1 has no run, so it closes and is
+       classified and pulsed from lines 0 to 10 alone, ahead of slot 0's pulse for the same drop.
+     - The absorbed slot is released with no decision, pulse or export, and the release is counted. The
+       survivor carries the doublet flag.
+     - Two cells that join. One decision with the doublet flag, one record, RELEASED_SLOTS at 1.
+     - labeler
+   * - R4
+     - serious
+     - With every SRAM input registered, a level takes three cycles (address register, SRAM, output
+       register and compare), 24 for the walk against the required two a level. Twelve products on one
+       multiplier take at least 15 cycles.
+     - The compare and child mux drive the tree SRAM's A_ADDR directly, with hold buffers on that input.
+       Two multipliers, one per channel.
+     - Decision stamps of an eight-level path and a one-level tree differ by 14 cycles. A_ADDR setup at
+       the slow corner and hold at the fast one.
+     - latency, sign-off timing
+   * - R5
+     - serious
+     - Two cells close on one line with a drop delay of 121 cycles. The second decision is ready 16 to 32
+       cycles after its fire time, and an equality compare then waits a whole counter wrap and blocks the
+       queue. Eight closures on one line take about 250 cycles.
+     - The drop delay is clamped to 32 x SLOTS + 64 cycles. Compares are wrap-safe. A late decision fires
+       at once on the waste output and is counted.
+     - SLOTS cells closing on one line at the smallest drop delay, every pulse in the window and no late
+       decision. A burst of lines faster than the line rate, so that emission trails past the drop delay
+       and a decision comes late.
+     - scheduler
+   * - R6
+     - serious
+     - Sampling the pixel stream costs 0 to 1 cycle, the ``east_clk`` phase 0 or 1 more, and the 10 pF pad
+       0.57 cycle at the slow corner and 0.22 at the fast one. No whole-cycle correction keeps both corners
+       within one cycle.
+     - The sort outputs are launched by ``clk`` registers beside their pads, with a budget that keeps the
+       clock-to-pin delay within one core period. The error window is derived in the specification.
+     - pulse_error_cycles in each run that fires pulses. The ``sort_out`` budget at both corners.
+     - scheduler, sign-off timing
+   * - R7
+     - serious
+     - A core of 1,300 by 1,750 um leaves 1.16 mm2 beside the SRAMs and halos, 603,500 um2 at 52%. About
+       5,800 scan flops at 63.5 um2 and 26,000 other cells need about 600,000 um2 before the clock tree
+       and hold buffers.
+     - The first floorplan has a core of 1,550 by 1,750 um. The outline is fixed at RTL freeze from the
+       measured cell area.
+     - Utilization at each placement, and the outline at freeze.
+     - floorplan check
+   * - R8
+     - serious
+     - With every slot open a new cell is ignored, keeps no label, is counted again on every line, and takes
+       the first slot that frees. Its lower half is then tracked, cropped and sorted as a new cell.
+     - The ignored label passes to all runs that touch the object, which is counted once. A tracked
+       slot that touches it is flagged doublet.
+     - SLOTS + 1 cells in view, and a slot freeing while the extra cell is still in view. IGNORED_OBJECTS
+       at 1 and no decision for the extra cell.
+     - labeler
+   * - R9
+     - serious
+     - A 66-word line with a corrupted END followed by another 66-word line fills the 128 words with no END.
+       Nothing is read again until a reset.
+     - When the FIFO is full, or a line passes 66 words without an END, the receiver drops the line,
+       discards through the next END and counts a lost line.
+     - A dropped END, and ``pix_valid`` stuck high, each followed by good lines that must be processed.
+     - receiver
+   * - R10
+     - serious
+     - In scan shift with ``spi_csn`` idle high, the SPI shift flops are held in reset and shift zeros, and
+       each 1 shifted through the pixel reset bit clears the receiver mid-shift.
+     - In test mode all reset sources but ``rst_n`` are masked.
+     - Scan shift through all chains with ``spi_csn`` high and patterns that move ones through the reset
+       bit.
+     - scan shift simulation
+   * - R11
+     - minor
+     - A pulse of one drop period that starts two cycles before a ``drop_phase`` edge lasts 14.5 ns, and
+       with ``drop_phase`` stopped ``sort_out`` stays high.
+     - The width is timed in core cycles from the measured drop period. When ``drop_phase`` stops, the
+       last period stays in use and the loss is flagged.
+     - ``drop_phase`` at several phases against the pulses, then stopped. Widths and DROP_LOST checked.
+     - scheduler
+   * - R12
+     - minor
+     - A 24-pixel disc centred at x = 32 has its first run at 31 to 33. A window starting at the run,
+       28 to 59, loses columns 20 to 27.
+     - The origin is the first run's centre less 16, rounded down to a multiple of four and clamped to
+       0 to 32.
+     - Crops of a round cell checked against the reference model, and cells at both edges for the clamp.
+     - workload
+   * - R13
+     - minor
+     - Child addresses of 8 bits allow a loop or a path longer than eight levels, and one bad tree load
+       hangs every later closure.
+     - The walk forces a waste leaf at depth 8 and counts it.
+     - A looping tree. Waste with the depth flag, DEPTH_FORCED counted, and later closures still decided.
+     - spi_tree
+   * - R14
+     - minor
+     - At 20 MHz the core takes a finished write 24 to 31 ns after the last rising edge, while a master may
+       raise ``spi_csn`` 25 ns after it and reset the shift logic first.
+     - A completed write is held in a register that only ``rst_n`` resets until the core has taken it.
+     - ``spi_csn`` raised at the earliest legal time after a write. The write lands.
+     - spi_tree
+   * - R15
+     - minor
+     - A header queued behind a 2,048-byte crop (4,096 cycles) reaches the pads long after the decision and
+       hides the decision time.
+     - decision_cycles is measured on uncontended cells. Each header carries the closure and decision
+       stamps so that contended cases can be read.
+     - The latency run keeps the east bus idle. A second case checks the stamps under export load.
+     - latency, workload
+   * - C1
+     - serious
+     - The queue held one entry per decision in 16 entries. At one default drop period (2,750 cycles) with
+       a cell closing every three lines, 14 entries wait, and three lines with two closing cells each take it
+       past 16.
+       The plan gave no capacity.
+     - Decisions of one closing line merge into one entry. The queue has 32 entries and cannot overflow
+       for drop delays up to 1,984 cycles. Beyond that an overflow gives no pulse, is counted, and sets an
+       interrupt cause.
+     - Closing lines at the full line rate with a drop delay of 1,984 cycles and no overflow. A longer
+       delay with more than 32 closing lines inside it, checking QUEUE_OVERFLOWS and ``irq``.
+     - scheduler
+   * - C2
+     - serious
+     - The pulse error budget started at the synchronizer and left out the ``pix_clk`` stages between the
+       END at the pad and the committed count. Their length was not fixed, so the stamp's offset from the
+       END was unknown and the one-cycle window had no basis.
+     - The committed count changes at ``pix_clk`` edge 8 after the END's launch, 80 ns, which is 11
+       cycles. The window is derived for RTL, (-1, 0], and for silicon at both corners, (-0.59, 0.91],
+       with 0.65 ns left for the crossing path and insertion difference.
+     - pulse_error_cycles over ENDs at random ``pix_clk`` phases. The routed delay of the count crossing
+       and the two insertion delays.
+     - latency, sign-off timing
+   * - C3
+     - serious
+     - Two cells closing on one line have the same fire time, but the queue fired one entry a cycle, so the
+       second pulse came at least a cycle late. When two pulses on one output overlapped, the width was
+       undefined.
+     - Decisions of one closing line merge into one entry with a 4-bit output mask and an ORed doublet
+       bit. Each output has its own width timer, and a fire on an output that is high restarts it.
+     - Two cells and SLOTS cells closing on one line, with equal and different classes. Overlapping pulses
+       on one output.
+     - scheduler
+   * - C4
+     - serious
+     - After a corrupted word or a reset in mid-line, any data word could look like an END or a header, so
+       the receiver had no way to find the next line boundary and could misparse lines indefinitely.
+     - END is reserved as 16'h0000, headers have bit 15 set and zero pixels are sent as 16'h0001. After a
+       reset or an error the receiver discards through the next END.
+     - A header with a bad bit, a zero word in pixel position, and a reset in mid-line, each followed by
+       lines that must be processed.
+     - receiver, resets
+   * - C5
+     - serious
+     - An object taller than 64 lines, such as a streak of debris, reaches y = 64 on its 65th line. Its y
+       and y moments leave their widths, so its features wrap and its class is arbitrary.
+     - The object becomes oversize at its 65th line. Accumulation stops, its decision is forced to waste,
+       and it is counted.
+     - A 70-line object. Waste with the oversize flag, height 64 and OVERSIZE_OBJECTS at 1.
+     - labeler
+   * - C6
+     - serious
+     - Shift-mode constraints set scan_en to 1, so only shift paths were timed. The capture cycle, with the
+       pixel and SPI domains joined on ``clk``, was timed in no mode, and hold between those trees was
+       not repaired.
+     - The shift-mode constraints leave scan_en free at the 40 ns period, so capture paths across the
+       joined trees are timed and hold-repaired.
+     - Shift-mode setup and hold at both corners, and the scan shift simulation.
+     - sign-off timing, scan shift simulation

@@ -1,0 +1,1067 @@
+============================
+Newhavenor-SDU specification
+============================
+
+Newhavenor-SDU is the sort decision chip of an image-enabled cell sorter. Cells flow past a 64-pixel
+line-scan sensor, and the front-end board sends the above-background runs of every line to our west pads
+on its own forwarded clock. The chip rebuilds dense lines, labels the cells in view, sums their moments,
+keeps a 32 by 32 pixel crop of each one, and classifies each cell with a learned threshold tree when it
+leaves the sensor. A programmed drop delay later it fires a sort pulse on one of four east outputs. Crops
+and decision records leave on an 8-bit east bus.
+
+The chip is built in IHP SG13G2 with the kit's standard cells, single-port SRAMs and I/O cells. The core
+runs at 137.5 MHz at the slow corner (1.08 V, 125 C). There is one level, ``sdu_chip``, made of the pad
+ring and the core ``sdu_core`` and implemented flat. At about 32,000 placed cells and 11 SRAMs a hierarchy
+would add abstracts and budgets without shortening any run. The die has 68 pads.
+
+This document gives the design and derives its sizes and margins. What is seen at the ports and registers,
+with its formats and the cases where requests meet, is in the interface document. Numbers in cycles are
+periods of the core clock ``clk`` (T = 7.2727 ns).
+
+
+Data flow
+=========
+
+A line arrives as a stream of 16-bit words on ``pix_clk``: a header for each run, the run's pixels, and an
+END word. The line receiver captures the words at the west pads, checks them, and writes whole lines into a
+flop FIFO. On the core side two readers take each line. The labeler reads only the run headers, as soon as
+the line has crossed, and assigns each run to a slot. The pixel emitter follows and replays the line as 64
+consecutive pixels, one per cycle, each tagged with its slot.
+
+The emitted stream feeds the moment accumulators and the crop writer in parallel. When a slot has no run in
+a finished line, its object has closed. Its moment record goes to the tree engine, which forms the features
+and walks the tree to a class. The decision goes to the scheduler, which fires the sort pulse, and to the
+crop export, which sends the record and the crop east.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 18 30 34
+
+   * - Unit
+     - Module
+     - Storage
+     - Role
+   * - Line receiver
+     - ``sdu_line_rx``
+     - FIFO of 128 words of 17 bits, in flops
+     - captures and checks the west stream, stamps each line, publishes whole lines
+   * - Object labeler
+     - ``sdu_labeler``
+     - previous line's runs and labels, slot table
+     - 8-connected labeling of runs, ahead of the pixels
+   * - Pixel emitter
+     - ``sdu_labeler``
+     - none
+     - replays each line as 64 pixels with their slots
+   * - Moment accumulators
+     - ``sdu_moments``
+     - two 64x64 SRAMs, one per channel
+     - line sums in registers, folded into records at each line end
+   * - Crop writer
+     - ``sdu_crop_writer``
+     - SLOTS banks of 256x64
+     - one shared 64-bit write bus, per-bank address and enable
+   * - Crop export
+     - ``sdu_crop_export``
+     - per-channel serializers, record queue
+     - header and optional crop on the east bus
+   * - Tree engine
+     - ``sdu_tree_engine``
+     - one 256x48 SRAM, 24 feature registers
+     - features with two multipliers, tree walk at two cycles a level
+   * - Decision scheduler
+     - ``sdu_scheduler``
+     - 32-entry queue
+     - fires ``sort_out`` at the programmed time
+   * - Register port
+     - ``sdu_spi``, ``sdu_regs``
+     - held write register
+     - SPI mode 0 in ``spi_sclk``, registers in ``clk``
+   * - Memory BIST
+     - ``sdu_mbist``
+     - none
+     - March C- on each SRAM through its BIST port
+
+Wrappers keep the kit out of the units. They are ``sdu_sram_256x64``, ``sdu_sram_64x64`` and
+``sdu_sram_256x48`` (each with A_DLY tied to 1), ``sdu_clock_gate`` (sg13g2_slgcp_1), ``sdu_sync``,
+``sdu_reset_sync``, ``sdu_clock_mux``, ``sdu_clock_div2`` and the pad cells. The SRAMs are the kit's
+RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist and RM_IHPSG13_1P_256x48_c2_bm_bist.
+
+
+Sizing parameter
+================
+
+``SLOTS`` is the number of objects tracked at once. A slot is one labeler entry, its moment records and its
+own 256x64 crop bank, so the chip holds SLOTS + 3 SRAMs. ``SLOTS`` is a parameter of ``sdu_core`` with a
+default of 8 and an accepted range of 6 to 10, and ``sdu_chip`` passes its own ``SLOTS`` parameter down.
+The line rate does not depend on it. A slot costs roughly 900 cells besides its bank.
+
+We set ``SLOTS`` from the first synthesis. The value chosen is the one whose placed-cell estimate comes
+nearest 32,000, counted without fill, decap, tie and spare cells.
+
+.. list-table:: SLOTS setting
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Default in the RTL
+     - 8
+   * - Placed-cell estimate at the first synthesis, SLOTS = 8
+     - *to be entered from the first synthesis*
+   * - SLOTS chosen, and its cell estimate
+     - *to be entered from the first synthesis*
+
+Several figures below depend on ``SLOTS``.
+
+.. list-table:: Figures that follow SLOTS
+   :header-rows: 1
+
+   * - SLOTS
+     - SRAMs
+     - Smallest drop delay (cycles)
+     - Fold accesses per line, per SRAM
+   * - 6
+     - 9
+     - 256
+     - 36
+   * - 7
+     - 10
+     - 288
+     - 42
+   * - 8
+     - 11
+     - 320
+     - 48
+   * - 9
+     - 12
+     - 352
+     - 54
+   * - 10
+     - 13
+     - 384
+     - 60
+
+
+Line receiver
+=============
+
+The west port carries runs. A line is zero or more runs followed by one END word, and a run is a header
+followed by its pixels. END is reserved as 16'h0000, every header has bit 15 set, and no pixel word is zero.
+The encoding and its error cases are in the interface document, section West pixel bus. Because END cannot
+appear anywhere else, the receiver can always find the next line boundary after it has lost its place.
+
+Capture registers stand at the west pads. The receiver parses the stream in ``pix_clk`` and writes headers
+and pixels into the FIFO, 17 bits a word with bit 16 marking a header. A line becomes visible to the core
+only when its END has been written. The write side then advances an 8-bit Gray count of committed lines,
+which crosses into ``clk`` through a two-flop synchronizer. The data words are written before the count
+that publishes them, so the crossing is qualified by the count. A line is not partly in the FIFO. When a
+line breaks the framing rules, is too long, or does not fit, the write pointer returns to the line's start
+and the receiver discards all words up to and including the next END. One lost line is counted and the
+path does not stall.
+
+Line count latency
+------------------
+
+We fix the delay from the END word to the count change so that the stamp has a known offset. The END is
+launched at the pad on ``pix_clk`` edge 0, captured at edge 1, and the committed count changes at edge 8.
+The stages between are capture, parse, FIFO write and delay registers. Eight pixel periods are 80 ns, which
+is 11 core cycles at the nominal frequencies. The core stamps the line with the 24-bit cycle counter in the
+cycle in which the synchronized count first shows it. Lines that show at once share one stamp. The stamp
+travels with the line and becomes the closure time of the objects that close on it.
+
+FIFO depth
+----------
+
+The FIFO holds each word until its pixel has been emitted, and the emitter releases words as it passes
+them. The depth must cover a whole line while it waits for emission, plus what arrives meanwhile.
+
+A line of k runs and p pixels has k + p + 1 words. Runs are separated by at least one background pixel, so
+p + k - 1 is at most 64 and a line has at most 66 words. At 100 MHz a 66-word line takes 660 ns, or 90.75
+cycles, so such lines come slower than the fastest line rate of one per 64 cycles. At that rate a line
+carries at most 46 words.
+
+A line can start its emission once it is visible and labeled, and once the line before has been emitted.
+Visibility takes at most 14 cycles after the END (11 cycles, up to one cycle of sampling and two
+synchronizer flops). The labeler walks the line's runs against the previous line's runs, one step a cycle,
+so a line of k runs after a line of k' runs takes about k + k' steps and a few cycles to assign slots. We
+budget labeling at 64 cycles for any legal pair of lines, whose worst case is two lines of 32 single-pixel
+runs. A line therefore starts its emission at most 78 cycles after its END. This also holds when emission
+trails at the fastest line rate, because each emission takes 64 cycles and lines come no faster.
+
+During those 78 cycles (567 ns) the following line can bring 57 words. At the fastest line rate a line has
+at most 22 runs, so labeling takes at most about 48 cycles, the wait at most 62, and 46 words arrive. The
+release pointer reaches the write side through a two-flop synchronizer in ``pix_clk``, which hides up to 3
+more words. Once emission starts, a line that fills all 64 columns releases at least one word a cycle,
+faster than words arrive (0.73 a cycle), so the peak is at the start of emission.
+
+.. list-table:: FIFO occupancy at its peak
+   :header-rows: 1
+
+   * - Case
+     - Waiting line
+     - Words during the wait
+     - Release latency
+     - Total
+   * - Longest line, 66 words
+     - 66
+     - 57
+     - 3
+     - 126
+   * - Fastest line rate, 46 words
+     - 46
+     - 46
+     - 3
+     - 95
+
+Gray pointers need a power-of-two depth, so we take 128 words. The worst case leaves only 2 words of
+margin, and it needs two lines of 32 single-pixel runs in a row followed at once by a third. Lines of a few
+runs are labeled in under 20 cycles and peak near 85 words. The same sum shows how much labeler time the
+FIFO tolerates: 66 + 0.727 (14 + L) + 3 <= 128 holds for a labeling time L of up to 67 cycles. The next
+depth, 256 words, would cost another 2,176 flops for this one case, so we keep 128 and hold the labeler to
+its budget. A word that still does not fit costs one lost line, never a stall.
+
+
+Object labeler and pixel emitter
+================================
+
+The labeler works on runs, not pixels. A second read pointer takes each committed line's headers out of the
+FIFO, jumping over the pixels, so a closure is known soon after the closing line has crossed,
+however far emission trails. Runs are labeled 8-connected against the previous line's runs. A run from x = a
+to x = b touches a previous run from c to d when a <= d + 1 and c <= b + 1.
+
+.. list-table:: Labeling rules
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run touches
+     - Outcome
+   * - nothing labeled
+     - opens a new object in the free slot of lowest index whose bank is free. If no bank is free, it takes
+       the free slot of lowest index without a crop and a crop drop is counted. If no slot is free, the run
+       gets the ignored label and one ignored object is counted.
+   * - one object
+     - takes its label
+   * - several tracked slots
+     - the lowest slot index survives, takes the run and is flagged doublet. The other slots are absorbed.
+   * - a tracked slot and an ignored object
+     - takes the slot, which is flagged doublet
+   * - only ignored objects
+     - stays ignored, with no further count
+
+When a later run in a line merges slots, the labels of earlier runs in the same line are rewritten to the
+survivor, so the emitter sees final labels. An ignored object is counted once and never opens a slot
+partway down the cell.
+
+A slot with no run in a finished line closes. Its closing line is that line, and its closure stamp is that
+line's stamp. An absorbed slot is released when its last line (the one before the merge) has been emitted.
+It gets no decision, no pulse and no export, its bank is freed at once, and one release is counted. So a
+doublet gives one decision, carried by the survivor with its doublet flag set. A slot that closed or
+was released is free again from the following line.
+
+An object becomes oversize when it reaches its 65th line. Its moments stop accumulating with the first 64
+lines kept, one oversize object is counted, and its decision is forced to waste at closure. Without this
+limit the y moments would overflow their widths, as the next section shows.
+
+The emitter sends each labeled line as 64 consecutive cycles for x = 0 to 63. Background cycles carry data
+0 and the label 4'hF, and pixels of ignored runs carry 4'hF with their real data. The emitter ends line L
+(its x = 63 cycle) only after the labeler has finished line L + 1, so the close and release masks that go
+out with L are final. It may stall at x = 63 for that. When lines arrive at least 64 cycles apart the
+sustained rate is one line per 64 cycles.
+
+
+Moment accumulators
+===================
+
+For each slot and channel the unit keeps three line sums, s0 = sum of I, s1 = sum of x I and s2 = sum of x^2
+I, and the slot's pixel count. At each emitted line end it folds them into the slot's record with the line's
+y, counted from 0 at the object's first line.
+
+.. list-table:: Fold
+   :header-rows: 1
+
+   * - Record field
+     - Update
+   * - M0
+     - M0 + s0
+   * - Mx
+     - Mx + s1
+   * - My
+     - My + y s0
+   * - Mxx
+     - Mxx + s2
+   * - Mxy
+     - Mxy + y s1
+   * - Myy
+     - Myy + y^2 s0
+   * - area (shared by the channels)
+     - area + pixel count
+   * - height
+     - y + 1
+
+The widths follow from an object of at most 64 lines of 64 pixels at intensity 255. With the sums of x and
+x^2 over a line being 2,016 and 85,344, no field can overflow, so no saturation is needed.
+
+.. list-table:: Moment widths
+   :header-rows: 1
+
+   * - Field
+     - Largest value
+     - Bits needed
+     - Bits kept
+   * - s0
+     - 16,320
+     - 14
+     - 14
+   * - s1
+     - 514,080
+     - 19
+     - 19
+   * - s2
+     - 21,762,720
+     - 25
+     - 25
+   * - M0
+     - 1,044,480
+     - 20
+     - 20
+   * - Mx, My
+     - 32,901,120
+     - 25
+     - 26
+   * - Mxx, Myy
+     - 1,392,814,080
+     - 31
+     - 32
+   * - Mxy
+     - 1,036,385,280
+     - 30
+     - 32
+   * - area
+     - 4,096
+     - 13
+     - 13
+   * - height
+     - 64
+     - 7
+     - 7
+
+A record is stored as three 64-bit words per slot in each channel's 64x64 SRAM. The kept widths use 168
+bits per channel, and area and height add 20, so a slot's record fits 188 of the 192 bits. The extra bits
+of the wider fields are always zero. Ten slots use 30 of the 64 words.
+
+A fold reads and writes three words, six accesses per SRAM for each open slot. That is 48 of a line's 64
+cycles at eight slots and 60 at ten, so the folds of one line finish within the emission of the next. A
+closing slot's fold goes first at its last line's end, and its finished record is passed straight to the
+tree engine. A closure does not wait behind the other slots' folds. The first fold of a new object writes
+its record rather than adding to it, so stale contents do not matter.
+
+
+Crops
+=====
+
+The crop window is 32 by 32 pixels. Its x origin is set when the object opens, from the centre of its first
+run, c = floor((start + end) / 2). The origin is c - 16 rounded down to a multiple of four and clamped to 0
+to 32. Its y origin is the object's first line. For a 24-pixel disc centred at x = 32 the first run is 31 to
+33, so the window is 16 to 47 and holds the whole disc.
+
+The writer packs four pixels into a 64-bit word, so a bank holds 32 rows of 8 words. One 64-bit write bus
+reaches every bank, with its own address and enable per bank. Where windows overlap, the same word is
+written to several banks in one cycle. A bank holds all pixels in its window as emitted, other objects
+included.
+
+A bank is busy from its object's opening until its crop has been sent or the object has been released.
+Sorting does not wait for the export. An object that opens with no free bank is sorted without a crop and the
+drop is counted. Each decision produces one record on the east bus, a header alone or a header and its
+crop of 2,048 bytes. A crop takes 4,096 cycles to send at one byte per ``east_clk`` period, so the export
+is best effort and the record queue holds 16 records.
+
+
+Tree engine
+===========
+
+At closure the tree engine takes the slot's record, forms 24 features and walks the tree. The features of
+the next closure are formed during the current walk, and closures queue (at most SLOTS of them) while the
+engine is busy.
+
+Features
+--------
+
+The features are exact signed integers formed with adders and two pipelined multipliers, one per channel.
+The covariance-like terms stand in for divided moments, so no division is needed. Forming them takes about
+10 cycles.
+
+.. list-table:: Features (channel c, base b = 10 c)
+   :header-rows: 1
+
+   * - Index
+     - Feature
+   * - b + 0
+     - M0
+   * - b + 1
+     - Mx
+   * - b + 2
+     - My
+   * - b + 3
+     - Mxx
+   * - b + 4
+     - Mxy
+   * - b + 5
+     - Myy
+   * - b + 6
+     - Cxx = M0 Mxx - Mx Mx
+   * - b + 7
+     - Cyy = M0 Myy - My My
+   * - b + 8
+     - Cxy = M0 Mxy - Mx My
+   * - b + 9
+     - Cxx + Cyy
+   * - 20
+     - area
+   * - 21
+     - height
+   * - 22
+     - M0 (channel 0) - M0 (channel 1)
+   * - 23
+     - Cxx (channel 0) - Cyy (channel 0)
+
+Feature format
+--------------
+
+Each feature and threshold is kept in a 24-bit order-preserving floating form. Plain saturation to 24 bits
+would give most cells the same value. Cxx equals (sum of I)^2 times the variance of x. For a 50-pixel cell of
+mean intensity 100 that is about 1e8, six times 2^24, and for a cell 30 pixels across it is about 2^38.
+Saturated, all such cells would read the largest code and no node could split on it.
+
+The conversion works on the magnitude.
+
+#. Zero converts to 0.
+#. A magnitude below 2^18 keeps exponent e = 0 and mantissa m = the magnitude.
+#. Otherwise e is the position of the top bit less 17, and m is the magnitude shifted right by e
+   (truncated), so bit 17 of m is set. When e would exceed 31 (a magnitude of 2^49 or more), e is 31 and m
+   is 2^18 - 1.
+#. The code is {0, e[4:0], m[17:0]} for a positive value and its 24-bit two's complement negation for a
+   negative one.
+
+Codes compared as signed 24-bit integers keep the order of the values, with equal codes for values that
+differ only below the mantissa. The mantissa keeps a relative step of 2^-17 (7.6 ppm). For example 1e8
+converts to 0x26FAF0, 2e8 to 0x2AFAF0 and -1e8 to 0xD90510. Cxx is at most (2^20)^2 times the variance of
+0 to 63 (341), about 2^48.4, so single covariance terms and their differences never reach the saturated
+code. Only Cxx + Cyy of an object that fills most of 64 lines across the whole sensor at full intensity can
+reach it.
+
+Node format and walk
+--------------------
+
+The tree SRAM holds 256 nodes of 48 bits with the root at address 0. A node holds a leaf flag, a 5-bit
+feature index, a 24-bit threshold and two 8-bit child addresses, which is 46 of the 48 bits. A leaf holds
+the class. The bit layout is in the interface document, section Tree memory.
+
+The walk takes two cycles a level. One cycle reads the SRAM into the node register. The next selects the
+feature, compares it with the threshold as signed integers, and muxes the child address straight into
+A_ADDR. This is the one SRAM input not driven from a register, and it gets hold buffers. Eight node reads
+(levels 0 to 7) take 16 cycles. If the eighth node read is not a leaf, the class is waste, the record's depth
+flag is set and one forced leaf is counted, so a bad tree cannot hang the engine. Class k drives
+``sort_out[k]``, and class 3 is waste.
+
+The tree is loaded and read back over SPI through the functional port while the engine is idle between
+walks. A pending access delays the next walk start by a few cycles.
+
+
+Decision scheduler
+==================
+
+The scheduler takes the closing line's stamp as the closure time and computes the fire time as stamp plus
+drop delay less FIRE_OFFSET, in 24-bit wrapping arithmetic. FIRE_OFFSET is an RTL constant that places the
+pulse as derived below. Compares are wrap-safe, so an entry fires in the first cycle in which the signed
+24-bit difference of counter and fire time is zero or more. Such a compare orders times less than 2^23
+cycles apart, so drop delays must stay below 2^23 cycles (61 ms), far above any drop delay in use.
+
+Decisions of one closing line share one stamp and merge into one queue entry, which holds a 4-bit output
+mask and a doublet bit. When a decision arrives, the scheduler first checks whether its fire time has
+already passed. If it has, the decision fires at once on the waste output only and one late decision is
+counted. Otherwise it is ORed into the newest entry when that entry has the same stamp, or else appended.
+When the queue is full the decision gets no pulse and one overflow is counted, and its east record still
+goes.
+
+Firing starts a width timer for each output in the mask. The output rises at its pad register and stays
+high for PULSE_WIDTH drop periods, counted in core cycles from the measured period of ``drop_phase``. A fire
+on an output that is already high restarts its timer, so the pulse is extended. Outputs are independent and
+may be high together. The doublet bit travels to the output stage and is kept in the last-fired register, so
+the hand-off ECO needs only spare gates beside the waste output register.
+
+The drop period is the number of cycles between rising edges of the synchronized ``drop_phase``. It starts
+at 2,750 cycles (20 us) until two edges have been seen. When no edge comes within two periods, the last
+period stays in use and the loss is flagged until the next edge.
+
+Smallest drop delay
+-------------------
+
+Closures that end on one line are served one after another, so all decisions of a line must reach the
+scheduler before that line's fire time. The closing folds start within 81 cycles of the closing line's END
+(78 to the end of emission and 3 for the line sums, as in the decision latency table) and take 6 cycles
+each. The first walk starts after the first fold and its features, at 97 cycles. Each later closure adds
+one walk of 16 cycles, because its fold and its features are done during the walk before. The last of SLOTS
+decisions is therefore ready within 97 + 16 SLOTS cycles, and it must be queued a cycle or two before its
+fire time.
+
+We set the smallest drop delay to DROP_DELAY_MIN = 32 SLOTS + 64 cycles. Against 99 + 16 SLOTS this leaves
+16 SLOTS - 35 cycles, which is 61 at six slots, 93 at eight and 125 at ten. The margin covers tree accesses
+over SPI, a few cycles each, and a closing line that is labeled faster than the budget only adds to it.
+Smaller settings of the drop delay register are clamped to the bound.
+
+Queue capacity
+--------------
+
+An entry is one closing line, and lines are at least 64 cycles apart. An entry is queued some time after
+its line's END and leaves at its fire time, one drop delay after the END. The entries waiting at any moment
+therefore belong to lines within less than one drop delay, and for a drop delay of up to 31 x 64 = 1,984
+cycles (14.4 us) there are at most 31 of them. The 32-entry queue never overflows in that range, whatever
+the traffic.
+
+Longer drop delays are legal. The queue then holds as long as no window of one drop delay contains more than
+32 closing lines. At a drop delay of ten default drop periods (27,500 cycles, 200 us), that is one closing
+line per 860 cycles on average. An overflow is counted and can raise ``irq``.
+
+Sort pulse timing
+-----------------
+
+The target is a rising edge of ``sort_out`` within one cycle of the programmed time t_prog = t_end +
+drop delay x T. Here t_end is the ``pix_clk`` edge at the pad at which the closing line's END is launched.
+We follow the END through the chip.
+
+#. The committed count changes at ``pix_clk`` edge 8, 80 ns after t_end, which is 11 T.
+#. The first synchronizer flop samples it at the next ``clk`` edge, s T later, with s between 0 and 1.
+#. The second flop shows it one cycle later, 12 + s cycles after t_end, and the counter value loaded in
+   that cycle is the stamp.
+#. The entry fires when the counter reaches stamp + drop delay - FIRE_OFFSET, and the output register at
+   the pad rises two edges later.
+
+All steps but s are whole numbers of cycles, so the output register rises at
+t_end + (14 + s + drop delay - FIRE_OFFSET) T. With FIRE_OFFSET = 15 that is t_prog + (s - 1) T. In RTL
+simulation, with no pad delay, the error is s - 1, in (-1, 0] cycle.
+
+In silicon the sort pad adds its clock-to-pin delay D, which the ``sort_out`` budget holds within one
+period. It is about 0.91 T (6.6 ns) at the slow corner and 0.41 T (3.0 ns) at the fast one. The error then
+lies in (-0.59, 0.91] cycle across the corners, leaving 0.41 cycle (3.0 ns) at the early end and 0.09 cycle
+(0.65 ns) at the late end.
+
+Two more terms shift s in silicon. The first is the delay of the crossing path from the count register to
+the first synchronizer flop. The second is the ``pix_clk`` insertion delay at the count register less the
+``clk`` insertion delay at that flop. Their sum moves the whole window later, by its own value. Held only by
+the crossings' 7 ns maximum delay, the path alone could add up to 0.96 cycle. So the count register and the
+first synchronizer flop stand side by side, and the sum of the path delay and the insertion difference must
+stay under 0.65 ns at the slow corner and above -3.0 ns at the fast one. We read both from the routed
+timing reports. The testbench measures the RTL window only.
+
+The 80 ns equal 11 cycles only at the nominal frequencies. A pixel clock 1% slow would move each pulse 0.11
+cycle later, and crystal sources keep this far below 0.01 cycle.
+
+
+Register port and memory BIST
+=============================
+
+The register port is SPI mode 0 at up to 20 MHz. The shift logic runs on ``spi_sclk``, and the registers
+live in ``clk``. A completed write is held in a register that only ``rst_n`` resets until the core has
+taken it, so raising ``spi_csn`` right after the last bit cannot lose it. At 20 MHz the core takes a write
+about 24 to 31 ns after the last rising edge, and the next word completes 32 bit periods (1.6 us) later.
+For reads, the 8 turnaround bits (400 ns at 20 MHz) cover the crossing and a wait of up to one tree walk.
+MISO is launched on the rising ``spi_sclk`` edge, for the reason given under the port budgets.
+
+Memory BIST runs March C- over each SRAM's BIST port at ``clk``. It is started over SPI and accepted only
+while the pixel path is held in reset and the tree engine is idle. March C- makes ten accesses a word, so
+running the SRAMs one after another takes about 10 x (SLOTS x 256 + 2 x 64 + 256) cycles, which is 24,320
+cycles (177 us) at eight slots. BIST overwrites all SRAMs, the tree included.
+
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 30 24 30
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - pad ``clk``
+     - 7.2727 ns (137.5 MHz), 40 ns in ``shift``
+     - core
+   * - ``east_clk``
+     - ``clk`` divided by two in ``sdu_clock_div2``
+     - 14.5454 ns
+     - east boundary registers
+   * - ``ebus_clk``
+     - generated on output port ``ebus_clk`` from ``east_clk``
+     - 14.5454 ns
+     - forwarded east bus clock
+   * - ``pix_clk``
+     - pad ``pix_clk``, forwarded by the front end
+     - 10 ns
+     - west capture, FIFO write side
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 50 ns or longer
+     - SPI shift logic, runs only during a transfer
+
+All clocks have 0.22 ns setup and 0.05 ns hold uncertainty. ``pix_clk`` and ``spi_sclk`` are asynchronous
+to ``clk``. Timing is signed off at slow_1p08V_125C with maximum RC and at fast_1p32V_m40C with minimum RC.
+typ_1p20V_25C gives power and clock slew. The east bus port gets ``east_clk``'s phase at the boundary
+through ``ebus_clk``, so the board sees data and clock from the same edge.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mode
+     - Case analysis
+     - Purpose
+   * - ``func``
+     - test_mode = 0, scan_en = 0, BIST enable = 0
+     - normal operation
+   * - ``bist``
+     - test_mode = 0, scan_en = 0, BIST enable = 1
+     - March test through the SRAM BIST ports at 137.5 MHz, started over SPI
+   * - ``shift``
+     - test_mode = 1, scan_en left free
+     - scan shift at 25 MHz on four chains, and scan capture
+
+In test mode the pixel and SPI domains take ``clk`` through test clock muxes and the east divider is
+bypassed. The reset synchronizers pass ``rst_n`` straight through, the other reset sources (``spi_csn`` and
+the pixel reset bit) are masked, and scan_en holds the clock gates open. So test mode has a single clock
+tree, the four chains are balanced across domains, and a lockup latch sits wherever a chain passes from one
+clock tree to another. No chain ends on a synchronizer's first stage.
+
+The ``shift`` mode's constraints leave scan_en free at the 40 ns period. With scan_en set to 1 only the
+shift paths would be timed, and capture would be timed in no mode. In functional timing the domains are
+apart and their crossings carry no hold check. In test mode they are joined on one tree, so a capture path
+from a ``pix_clk`` flop to a ``clk`` flop is an ordinary synchronous path that needs setup and hold. With
+scan_en free, those capture paths are timed at 40 ns and hold-repaired at both corners.
+
+
+Resets
+======
+
+There are three reset sources. ``rst_n`` resets the whole chip. The PIXEL_RESET bit of the control register
+resets the pixel path alone. ``spi_csn`` high resets the SPI shift logic alone.
+
+.. list-table:: Reset sources
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Source
+     - Clears
+     - Leaves running
+   * - ``rst_n`` low
+     - everything, asynchronously. Released by two-flop synchronizers in ``clk`` and ``pix_clk``. The SPI
+       shift logic and the held write register are cleared too.
+     - nothing
+   * - PIXEL_RESET = 1
+     - the receiver's ``pix_clk`` side, the FIFO read side, the labeler and the pixel emitter. Objects still
+       open are abandoned without a decision, a pulse or a record, and their banks are freed.
+     - the tree engine, the scheduler, the export, the registers and their counters. Closures already
+       passed to the tree engine finish normally.
+   * - ``spi_csn`` high
+     - the SPI bit counter and shift register
+     - the held write register, which only ``rst_n`` clears
+
+Minimum lengths
+---------------
+
+``rst_n`` clears all flops asynchronously, so its low time only has to cover what is cleared by clock
+edges. That is the two synchronizer stages in ``clk`` (up to three cycles, 22 ns) and in ``pix_clk`` (up to
+three periods, 30 ns), and the pixel-path handshake between them (about 60 ns, below). Together this is
+about 110 ns with both clocks running. We set the minimum low time at 200 ns, nearly twice that, with
+``clk`` and ``pix_clk`` running. ``spi_csn`` must be high when ``rst_n`` rises.
+
+PIXEL_RESET takes the pixel path into reset through a handshake. The request crosses into ``pix_clk`` (up
+to three periods, 30 ns, or 4.1 cycles), and the acknowledge crosses back into ``clk`` (up to three
+cycles). Entry takes about 8 cycles, and leaving takes the same in the other direction, so both Gray
+pointers are cleared before either side runs again. The bit must stay set for at least 16 cycles with
+``pix_clk`` running, twice the entry handshake. Any two SPI writes are at least 64 bit periods (3.2 us)
+apart, so software meets this by setting and clearing the bit in separate frames. The core side enters
+reset at once and holds the ``pix_clk`` side in reset until that side has acknowledged, so a shorter pulse
+still completes the handshake. STATUS.PIXEL_IN_RESET falls once both sides have left.
+
+``spi_csn`` must stay high for at least one ``spi_sclk`` period (50 ns at 20 MHz) between frames.
+
+While the logic behind a port is in reset the port accepts no transfer. The west port drops words, and after
+either reset of the pixel path the receiver discards through the first END it sees. The east bus holds
+``ebus_valid`` low and the sort outputs are low while the core is in reset, and the register port ignores
+writes and reads zero. The interface document, section Resets, gives the state of each port.
+
+
+Pads and port budgets
+=====================
+
+The pinout follows the previous board. There are 52 signal pads, 10 core supply pads (5 VDD, 5 VSS) and 6
+I/O supply pads (3 IOVDD, 3 IOVSS), 68 in all.
+
+.. list-table:: Pads per side
+   :header-rows: 1
+   :widths: 10 50 28 12
+
+   * - Side
+     - Signals
+     - Supplies
+     - Pads
+   * - west
+     - ``pix_clk``, ``pix_valid``, ``pix_data[15:0]``, ``drop_phase``
+     - VDD, VSS
+     - 21
+   * - east
+     - ``ebus_clk``, ``ebus_valid``, ``ebus_sop``, ``ebus_eop``, ``ebus_data[7:0]``, ``sort_out[3:0]``
+     - VDD, VSS, 2 IOVDD, 2 IOVSS
+     - 22
+   * - north
+     - ``spi_sclk``, ``spi_csn``, ``spi_mosi``, ``spi_miso``, ``irq``
+     - VDD, VSS, IOVDD, IOVSS
+     - 9
+   * - south
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 2 VDD, 2 VSS
+     - 16
+
+The order within a side follows the data flow and is chosen with the pad placement. On the west side the
+pixel bits sit around ``pix_clk`` so that the capture registers share a short clock branch. On the east
+side ``ebus_clk`` sits among the bus bits, and the sort outputs sit nearest their output registers in the
+east strip. The I/O supply pads are spread between the switching outputs. The final order is recorded
+below.
+
+.. list-table:: Pad order
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Side (direction)
+     - Pads in order
+   * - west (south to north)
+     - *to be entered from the pad placement*
+   * - east (south to north)
+     - *to be entered from the pad placement*
+   * - north (west to east)
+     - *to be entered from the pad placement*
+   * - south (west to east)
+     - *to be entered from the pad placement*
+
+``sort_out[3]`` is the waste output and ``sort_out[2:0]`` are the three collection outputs. ``drop_phase``
+is a drop generator reference, one pulse per drop period, asynchronous to all clocks. ``irq`` is an
+asynchronous level output. ``scan_out`` is driven low outside test mode.
+
+.. list-table:: Port budgets, counted from the clock edge at its pin
+   :header-rows: 1
+   :widths: 30 16 38 16
+
+   * - Ports
+     - Clock
+     - Budget at the pins
+     - Load
+   * - ``pix_valid``, ``pix_data``
+     - ``pix_clk``
+     - input delay 0 to 4.5 ns of 10 ns
+     -
+   * - ``ebus_valid``, ``ebus_sop``, ``ebus_eop``, ``ebus_data``
+     - ``ebus_clk`` at its port
+     - output delay 0 to 6.5 ns of 14.5 ns
+     - 10 pF
+   * - ``sort_out``
+     - ``clk``
+     - output delay 0 to 0 ns, so the pin changes within one core period of the edge
+     - 10 pF
+   * - ``spi_csn``, ``spi_mosi``
+     - ``spi_sclk``
+     - input delay 0 to 40% of the period
+     -
+   * - ``spi_miso``
+     - ``spi_sclk``
+     - output delay 0 to 40% of the period
+     - 10 pF
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - ``clk``
+     - 0 to 40% of 40 ns
+     - 10 pF
+   * - ``drop_phase``, ``rst_n``, ``irq``
+     - none
+     - maximum delay of 7 ns at most, no hold check
+     - 10 pF
+
+Each input is modelled as driven by sg13g2_buf_4.
+
+The sort outputs are launched by ``clk`` registers beside their pads, not by ``east_clk``. The pulse is
+already up to one cycle early from sampling the pixel stream, so the clock-to-pin delay must stay within one
+core period at every corner. The east phase would add a second cycle. The budget needs a 30 mA pad and a
+short clock branch, which leave about 0.45 ns of margin at the slow corner.
+
+MISO is launched on the rising ``spi_sclk`` edge and read by the master at the next rising edge. Launched on
+the falling edge it would have 25 ns less the 20 ns budget, which is 5 ns for the clock pad, its tree and a
+10 pF output pad. The pad alone takes about 4.3 ns at the slow corner.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is the larger of the core with its ring and the pad ring, taken in each direction. The kit's pads
+are 80 um wide and 180 um deep, and the corners are 180 um square.
+
+.. list-table:: Pad ring
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Length needed (pads x 80 um + 2 x 180 um)
+   * - east
+     - 22
+     - 2,120 um
+   * - west
+     - 21
+     - 2,040 um
+   * - south
+     - 16
+     - 1,640 um
+   * - north
+     - 9
+     - 1,080 um
+
+The pad ring alone needs a die of 1,640 by 2,120 um.
+
+The SRAMs with their 10 um halos take 1.114 mm2 (0.917 mm2 without halos). The cells the design implies
+come to about 0.6 mm2 before scan, and to 0.75 to 0.8 mm2 after scan, the clock tree and hold buffers. At
+52% utilization of the free area, 0.78 mm2 of cells need 1.5 mm2 free, so the core needs about 2.61 mm2.
+
+The first floorplan has a core of 1,550 by 1,750 um (2.71 mm2), which leaves 1.598 mm2 free, 47 to 50%
+utilized at the estimated cell area. Each side of the die adds 240 um to the core, 180 um for the pads and
+60 um for the core ring and its clearance, so the die is 2,030 by 2,230 um. That is larger than the pad ring
+needs in both directions, so the die is set by the core. It stays so while the core is wider than 1,160 um
+and taller than 1,640 um. On the east side 22 pads use 1,760 of the 1,870 um between the corners.
+
+The outline is fixed at RTL freeze from the measured cell area. The core height is set by the SRAM column
+(below), so the width moves. The core width is (1.114 mm2 + cell area / 0.52) / 1.75 mm, which is 1,494 um
+for 0.78 mm2 of cells.
+
+SRAM column
+-----------
+
+The SRAMs stand in one column near the east edge, with their pins facing channels. Data enters the
+channels from the west and leaves them to the east. Each SRAM has its pins on one long edge, so pairs face
+each other across a shared channel.
+
+.. list-table:: SRAM column, from the south
+   :header-rows: 1
+
+   * - Position
+     - Macro
+     - Size (um)
+     - Orientation
+     - Pins face
+   * - 1
+     - tree SRAM
+     - 596.5 x 118.8
+     - MX
+     - north, into a 50 um channel
+   * - 2, 3
+     - moment SRAMs
+     - 784.5 x 64.4
+     - MX, R0
+     - a shared 60 um channel
+   * - 4 to 11
+     - bank pairs 0/1, 2/3, 4/5, 6/7
+     - 784.5 x 118.8
+     - lower MX, upper R0
+     - a shared 80 um channel per pair
+
+Back-to-back macros stand 20 um apart with no rows between them. The column height is the sum of its
+parts.
+
+.. list-table:: Column height
+   :header-rows: 1
+
+   * - Part
+     - Height (um)
+   * - halos at both ends
+     - 20.0
+   * - tree SRAM and its channel
+     - 168.8
+   * - moment pair and its channel
+     - 188.7
+   * - gap to the first bank pair
+     - 20.0
+   * - four bank pairs, each 118.8 + 80 + 118.8
+     - 1,270.2
+   * - three gaps between pairs
+     - 60.0
+   * - total
+     - 1,727.7
+
+A core 1,750 um tall holds the column with 22 um to spare. At ten slots the column gains a fifth bank pair
+(317.6 um and a 20 um gap), and the core height grows to about 2,090 um. The column runs from about x = 670
+to 1,455 um, which leaves a west region of about 670 um and an east strip of about 95 um.
+
+The line receiver sits at the west pads, with the labeler, the moment line sums and the crop writer beside
+it. The feature logic sits near the tree and moment channels, and the register port and BIST controller in
+the north-west. The east strip holds the export gather, the ``east_clk`` output registers and the ``clk``
+sort output registers, near their pads. Data crosses west to east past the bank strips, which block Metal1
+to Metal4. The write bus fans out to all banks and the export mux gathers them back through the channels.
+
+Power grid and layers
+---------------------
+
+Signals route on Metal1 to Metal5. The core ring and grid are TopMetal1 (vertical straps) and TopMetal2
+(horizontal straps) over Metal1 rails, fed only from the supply pads. Over each SRAM, Metal5 straps cross
+its Metal4 VDD!, VDDARRAY! and VSS! pins and join TopMetal1, so Metal5 over the column is shared between
+those straps and the few signals that cross it.
+
+Spares and decap
+----------------
+
+Spare groups of about a dozen tied-off cells (NAND2, NOR2, inverter, AO21, OA21, MUX2, XOR2, buffer and a
+flop with its clock tied) stand on a grid of 200 um or less over all placeable regions, channels included.
+On a 200 um grid no point is further than half the diagonal, 141 um, from a group, within the 150 um
+required. The core holds about 8 by 9 grid points, fewer where SRAMs stand, so the groups take about 1.5%
+of cell area against the 2% allowed. One group stands beside the waste output register for the hand-off
+ECO. Decap cells go in before detailed routing, at least 10% of cell area.
+
+
+Timing budgets
+==============
+
+.. list-table:: Critical paths at the slow corner
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Path
+     - Figure
+     - Consequence
+   * - SRAM clock to A_DOUT
+     - 5.2 to 5.3 ns of 7.27 ns
+     - A_DOUT goes straight into a register at the pins
+   * - SRAM input setup and hold
+     - up to 0.85 ns and up to 1.05 ns
+     - all SRAM inputs but the tree's A_ADDR comes from a register in its channel, with hold buffers
+   * - tree walk, second cycle
+     - 24:1 select, 24-bit compare, child mux, A_ADDR setup, about 5 ns
+     - the compare feeds A_ADDR directly
+   * - sort outputs
+     - clock pad, short tree branch, clock to Q, 30 mA pad into 10 pF (4.0 ns), about 6.6 ns of 7.05 ns
+       with derate
+     - output registers beside the pads
+   * - west capture
+     - 5.5 ns less pad and route, clock insertion helps setup
+     - capture registers at the west pads, hold buffers on data
+   * - east outputs
+     - same pad type for data and ``ebus_clk``, about 4.3 ns into 10 pF
+     - setup has about 8 ns of slack, the board's 0 ns hold binds
+   * - crossings
+     - Gray pointers, toggles, synchronizers
+     - maximum delay of 7 ns at most, and the line count path as under Sort pulse timing
+
+The 120-cycle decision target leaves the feature arithmetic few stages, so the two multipliers are
+pipelined and the features of the next closure are formed during the current walk.
+
+
+Decision latency
+================
+
+The target is a decision record's first byte at the east pads within 120 cycles of the last word of the
+cell's closing line at the west pads, without contention. The worst case comes at the fastest line rate,
+when the closing line follows a long last pixel line.
+
+The moments are complete only when the last pixel line has been emitted. That line started its emission
+within 78 cycles of its own END, as the FIFO derivation shows, and its END came at least 64 cycles before
+the closing line's END, so its emission ends within 78 cycles of the closing line's END. The emitter also
+waits for the labeler to finish the closing line, which is visible within 14 cycles and labeled within 64
+more, so that bound is also 78.
+
+.. list-table:: Decision latency, worst case
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - After the last word at the pad
+   * - emission of the last pixel line ends
+     - 78
+     - 78
+   * - labeler and moment pipeline
+     - 3
+     - 81
+   * - closing fold, record passed on
+     - 4
+     - 85
+   * - features, two multipliers
+     - 10
+     - 95
+   * - tree walk
+     - 16
+     - 111
+   * - header to the east pads
+     - 5
+     - 116
+
+The total is 116 of 120 cycles, a margin of 4 cycles. This case needs a last pixel line and a closing line
+of 32 runs each. The first row rests on the labeler budget of 64 cycles, and the target holds for a
+labeler that takes up to 68. For lines of a few runs labeling takes under 20 cycles, the first row drops to
+about 22 and the total to about 60. A header that waits
+behind a crop in progress is delayed by up to 4,120 cycles, so the figure is measured on uncontended cells.
+Each header carries the closure and decision stamps, so contended cases can be read too.
+
+
+Physical targets
+================
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - core utilization
+     - 52% of the area that SRAMs and halos leave
+   * - static IR drop
+     - 2% per rail at 1.25 times the sustained run's peak, with all slots open. Drop scales with current,
+       so that is 1.6% at the peak window of the sustained run, 19 mV on a 1.2 V rail. The chip is one
+       level, so it owns the whole budget.
+   * - supply current density
+     - under 70% of the LEF DC limit
+   * - decap
+     - at least 10% of standard-cell area
+   * - spares
+     - a tied-off group within 150 um of every standard cell, at most 2% of cell area
+   * - layers
+     - signals on Metal1 to Metal5, core ring and grid on TopMetal1 and TopMetal2
+   * - final GDS
+     - fill density within deck limits in every window, antenna, DRC and LVS clean, with seal ring
+
+The hand-off ECO proves the spares. It ORs the doublet flag into the waste output with metal changes only,
+and all layers below Metal1 must XOR clean against the GDS before the ECO. After the ECO, ``sort_out[3]``
+also rises for every doublet.
+
+
+Verification figures
+====================
+
+The top-level testbench is self-checking and is written from this specification and the interface
+document. It prints three figures, which the specification's limits bound.
+
+.. list-table:: Bench figures
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``line_cycles``
+     - core cycles per line that the sustained workload was shown to carry with no line or object lost
+     - 64
+   * - ``decision_cycles``
+     - largest latency from the closing line's last word at the west pads to the decision record's first
+       byte at the east pads, for cells without contention
+     - 120
+   * - ``pulse_error_cycles``
+     - largest distance of a sort pulse's rising edge from its programmed time, in RTL
+     - 1
+
+The sustained workload also gives the activity for power and IR drop. The silicon pulse window is not
+measured by the bench. It follows from the routed timing as described under Sort pulse timing.
