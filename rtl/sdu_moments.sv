@@ -1,0 +1,442 @@
+// Moment accumulators. Each emitted pixel adds to its slot's line sums, and at each line end the sums move to a
+// second bank while the next line accumulates. A fold sequencer then adds every open slot's line into its record
+// in the two 64x64 SRAMs, one per channel, six accesses a slot, closing slots first. A closing slot's new record
+// words also go straight to the tree engine as they are written. An object's 65th line is not added.
+module sdu_moments #(
+  parameter int SLOTS = 8
+) (
+  input  logic               clock,
+  input  logic               reset_n,
+
+  input  logic               emit_valid,
+  input  logic [5:0]         emit_x,
+  input  logic [15:0]        emit_data,
+  input  logic [3:0]         emit_label,
+  input  logic               emit_line_start,
+  input  logic [SLOTS-1:0]   emit_open_mask,
+  input  logic               emit_line_end,
+  input  logic [SLOTS-1:0]   emit_close_mask,
+  input  logic [SLOTS-1:0]   emit_release_mask,
+  input  logic [SLOTS-1:0]   emit_doublet_mask,
+  input  logic [23:0]        emit_close_stamp,
+
+  output logic               record_word_valid,
+  output logic [1:0]         record_word_index,
+  output logic [63:0]        record_channel0,
+  output logic [63:0]        record_channel1,
+  output logic [3:0]         record_slot,
+  output logic [23:0]        record_close_stamp,
+  output logic               record_doublet,
+  output logic               record_oversize,
+  output logic [6:0]         record_height,
+
+  output logic               count_oversize,
+
+  input  logic               moment0_bist_enable,
+  input  logic               moment0_bist_memory_enable,
+  input  logic               moment0_bist_write,
+  input  logic               moment0_bist_read,
+  input  logic [5:0]         moment0_bist_address,
+  input  logic [63:0]        moment0_bist_write_data,
+  output logic [63:0]        moment0_bist_read_data,
+  input  logic               moment1_bist_enable,
+  input  logic               moment1_bist_memory_enable,
+  input  logic               moment1_bist_write,
+  input  logic               moment1_bist_read,
+  input  logic [5:0]         moment1_bist_address,
+  input  logic [63:0]        moment1_bist_write_data,
+  output logic [63:0]        moment1_bist_read_data
+);
+
+  localparam logic [6:0] LAST_LINE = 7'd64;
+  localparam int         INDEX_BITS = $clog2(SLOTS);
+
+  // Pixel stage
+  logic               pixel_valid;
+  logic [INDEX_BITS-1:0] pixel_slot;
+  logic [7:0]         pixel_intensity [2];
+  logic [13:0]        pixel_x_moment [2];
+  logic [19:0]        pixel_xx_moment [2];
+  logic [11:0]        x_squared;
+  logic               line_start;
+  logic [SLOTS-1:0]   open_mask;
+  logic               line_end;
+  logic [SLOTS-1:0]   close_mask;
+  logic [SLOTS-1:0]   release_mask;
+  logic [SLOTS-1:0]   doublet_mask;
+  logic [23:0]        line_stamp_input;
+
+  // Line sums, accumulating and folding banks
+  logic [13:0]        sum_i [SLOTS][2];
+  logic [18:0]        sum_xi [SLOTS][2];
+  logic [24:0]        sum_xxi [SLOTS][2];
+  logic [6:0]         sum_count [SLOTS];
+  logic [13:0]        line_i [SLOTS][2];
+  logic [18:0]        line_xi [SLOTS][2];
+  logic [24:0]        line_xxi [SLOTS][2];
+  logic [6:0]         line_count [SLOTS];
+  logic [13:0]        added_i [2];
+  logic [18:0]        added_xi [2];
+  logic [24:0]        added_xxi [2];
+  logic [6:0]         added_count;
+
+  // Slot state
+  logic [SLOTS-1:0]   active;
+  logic [6:0]         line_index [SLOTS];
+  logic [SLOTS-1:0]   doublet;
+  logic [SLOTS-1:0]   oversize;
+  logic [23:0]        line_stamp;
+
+  // Fold sequencer
+  logic [SLOTS-1:0]   pending;
+  logic [SLOTS-1:0]   closing;
+  logic [SLOTS-1:0]   pending_now;
+  logic [SLOTS-1:0]   closing_now;
+  logic [SLOTS-1:0]   doublet_now;
+  logic [SLOTS-1:0]   choice;
+  logic [3:0]         choice_slot;
+  logic [INDEX_BITS-1:0] choice_index;
+  logic               issue;
+  logic               folding;
+  logic [2:0]         step;
+  logic [3:0]         fold_slot;
+  logic [INDEX_BITS-1:0] fold_index;
+  logic               fold_close;
+  logic               fold_first;
+  logic               fold_skip;
+  logic               fold_doublet;
+  logic               fold_oversize;
+  logic [6:0]         fold_height;
+  logic [5:0]         fold_y;
+  logic [1:0]         next_word;
+
+  // Fold datapath
+  logic [13:0]        operand_i [2];
+  logic [18:0]        operand_xi [2];
+  logic [24:0]        operand_xxi [2];
+  logic [6:0]         operand_count;
+  logic [19:0]        y_i [2];
+  logic [24:0]        y_xi [2];
+  logic [25:0]        yy_i [2];
+  logic [63:0]        read_word [2];
+  logic [63:0]        old_word [2];
+  logic [63:0]        new_word [2];
+  logic [63:0]        write_word [2];
+  logic [63:0]        sram_read_data [2];
+  logic               sram_enable;
+  logic               sram_write;
+  logic [5:0]         sram_address;
+
+  function automatic logic [SLOTS-1:0] lowest_bit(input logic [SLOTS-1:0] mask);
+    logic [SLOTS-1:0] result;
+    result = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (mask[s]) begin
+        result = '0;
+        result[s] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] slot_number(input logic [SLOTS-1:0] onehot);
+    logic [3:0] result;
+    result = 4'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (onehot[s]) begin
+        result = result | 4'(s);
+      end
+    end
+    return result;
+  endfunction
+
+  // Pixel products
+  assign x_squared = emit_x * emit_x;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pixel_valid <= 1'b0;
+      line_start <= 1'b0;
+      line_end <= 1'b0;
+    end else begin
+      pixel_valid <= emit_valid && (emit_label < 4'(SLOTS));
+      line_start <= emit_line_start;
+      line_end <= emit_line_end;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    pixel_slot <= emit_label[INDEX_BITS-1:0];
+    for (int c = 0; c < 2; c++) begin
+      pixel_intensity[c] <= emit_data[8*c +: 8];
+      pixel_x_moment[c] <= emit_x * emit_data[8*c +: 8];
+      pixel_xx_moment[c] <= x_squared * emit_data[8*c +: 8];
+    end
+    open_mask <= emit_open_mask;
+    close_mask <= emit_close_mask;
+    release_mask <= emit_release_mask;
+    doublet_mask <= emit_doublet_mask;
+    line_stamp_input <= emit_close_stamp;
+  end
+
+  // Line sums through one shared adder
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      added_i[c] = sum_i[pixel_slot][c] + 14'(pixel_intensity[c]);
+      added_xi[c] = sum_xi[pixel_slot][c] + 19'(pixel_x_moment[c]);
+      added_xxi[c] = sum_xxi[pixel_slot][c] + 25'(pixel_xx_moment[c]);
+    end
+    added_count = sum_count[pixel_slot] + 7'd1;
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        sum_count[s] <= 7'd0;
+        for (int c = 0; c < 2; c++) begin
+          sum_i[s][c] <= 14'd0;
+          sum_xi[s][c] <= 19'd0;
+          sum_xxi[s][c] <= 25'd0;
+        end
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (line_end) begin
+          sum_count[s] <= 7'd0;
+          for (int c = 0; c < 2; c++) begin
+            sum_i[s][c] <= 14'd0;
+            sum_xi[s][c] <= 19'd0;
+            sum_xxi[s][c] <= 25'd0;
+          end
+        end else if (pixel_valid && (pixel_slot == INDEX_BITS'(s))) begin
+          sum_count[s] <= added_count;
+          for (int c = 0; c < 2; c++) begin
+            sum_i[s][c] <= added_i[c];
+            sum_xi[s][c] <= added_xi[c];
+            sum_xxi[s][c] <= added_xxi[c];
+          end
+        end
+      end
+    end
+  end
+
+  // The line end cycle carries the x = 63 pixel into the folding bank
+  always_ff @(posedge clock) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (line_end) begin
+        if (pixel_valid && (pixel_slot == INDEX_BITS'(s))) begin
+          line_count[s] <= added_count;
+          for (int c = 0; c < 2; c++) begin
+            line_i[s][c] <= added_i[c];
+            line_xi[s][c] <= added_xi[c];
+            line_xxi[s][c] <= added_xxi[c];
+          end
+        end else begin
+          line_count[s] <= sum_count[s];
+          for (int c = 0; c < 2; c++) begin
+            line_i[s][c] <= sum_i[s][c];
+            line_xi[s][c] <= sum_xi[s][c];
+            line_xxi[s][c] <= sum_xxi[s][c];
+          end
+        end
+      end
+    end
+  end
+
+  // Fold choice, closing slots first
+  assign pending_now = line_end ? (active & ~release_mask) : pending;
+  assign closing_now = line_end ? (active & close_mask & ~release_mask) : closing;
+  assign doublet_now = line_end ? (doublet | (doublet_mask & active)) : doublet;
+  assign choice = (|closing_now) ? lowest_bit(closing_now) : lowest_bit(pending_now);
+  assign choice_slot = slot_number(choice);
+  assign choice_index = choice_slot[INDEX_BITS-1:0];
+  assign issue = (|pending_now) && (!folding || (step == 3'd5));
+
+  // Slot state
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      active <= '0;
+      doublet <= '0;
+      oversize <= '0;
+      pending <= '0;
+      closing <= '0;
+      line_stamp <= 24'd0;
+      count_oversize <= 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        line_index[s] <= 7'd0;
+      end
+    end else begin
+      count_oversize <= 1'b0;
+      pending <= issue ? (pending_now & ~choice) : pending_now;
+      closing <= issue ? (closing_now & ~choice) : closing_now;
+      doublet <= doublet_now;
+      if (line_end) begin
+        active <= active & ~close_mask & ~release_mask;
+        line_stamp <= line_stamp_input;
+      end
+      if (issue) begin
+        line_index[choice_index] <= (line_index[choice_index] == LAST_LINE) ? LAST_LINE : line_index[choice_index] + 7'd1;
+        if (line_index[choice_index] == LAST_LINE) begin
+          oversize[choice_index] <= 1'b1;
+          count_oversize <= !oversize[choice_index];
+        end
+      end
+      if (line_start) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (open_mask[s]) begin
+            active[s] <= 1'b1;
+            line_index[s] <= 7'd0;
+            doublet[s] <= 1'b0;
+            oversize[s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Fold steps: three reads, then three writes of the new words
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      folding <= 1'b0;
+      step <= 3'd0;
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+      record_word_valid <= 1'b0;
+    end else begin
+      record_word_valid <= folding && fold_close && (step >= 3'd2) && (step <= 3'd4);
+      if (issue) begin
+        folding <= 1'b1;
+        step <= 3'd0;
+        sram_enable <= 1'b1;
+        sram_write <= 1'b0;
+      end else if (folding) begin
+        step <= step + 3'd1;
+        folding <= (step != 3'd5);
+        sram_enable <= (step <= 3'd1) || ((step <= 3'd4) && !fold_skip);
+        sram_write <= (step >= 3'd2) && (step <= 3'd4) && !fold_skip;
+      end
+    end
+  end
+
+  // Word order: read 0, 1, 2, then write 0, 1, 2
+  always_comb begin
+    case (step)
+      3'd0, 3'd3: next_word = 2'd1;
+      3'd1, 3'd4: next_word = 2'd2;
+      default: next_word = 2'd0;
+    endcase
+  end
+
+  always_ff @(posedge clock) begin
+    if (issue) begin
+      fold_slot <= choice_slot;
+      fold_index <= choice_index;
+      fold_close <= |(choice & closing_now);
+      fold_first <= (line_index[choice_index] == 7'd0);
+      fold_skip <= (line_index[choice_index] == LAST_LINE);
+      fold_y <= line_index[choice_index][5:0];
+      fold_height <= (line_index[choice_index] == LAST_LINE) ? LAST_LINE : line_index[choice_index] + 7'd1;
+      fold_doublet <= |(choice & doublet_now);
+      fold_oversize <= |(choice & oversize) || (line_index[choice_index] == LAST_LINE);
+      sram_address <= {choice_slot, 2'd0};
+    end else if (folding) begin
+      sram_address <= {fold_slot, next_word};
+    end
+  end
+
+  // Fold operands and their products with y
+  always_ff @(posedge clock) begin
+    if (folding && (step == 3'd0)) begin
+      operand_count <= line_count[fold_index];
+      for (int c = 0; c < 2; c++) begin
+        operand_i[c] <= line_i[fold_index][c];
+        operand_xi[c] <= line_xi[fold_index][c];
+        operand_xxi[c] <= line_xxi[fold_index][c];
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      y_i[c] <= fold_y * operand_i[c];
+      y_xi[c] <= fold_y * operand_xi[c];
+      yy_i[c] <= fold_y * y_i[c];
+      read_word[c] <= sram_read_data[c];
+    end
+  end
+
+  // New words, with nothing added on a skipped line
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      old_word[c] = fold_first ? 64'd0 : read_word[c];
+      new_word[c] = old_word[c];
+      if (!fold_skip) begin
+        case (step)
+          3'd2: begin
+            new_word[c][19:0] = old_word[c][19:0] + 20'(operand_i[c]);
+            new_word[c][45:20] = old_word[c][45:20] + 26'(operand_xi[c]);
+            new_word[c][58:46] = old_word[c][58:46] + ((c == 0) ? 13'(operand_count) : 13'd0);
+          end
+          3'd3: begin
+            new_word[c][25:0] = old_word[c][25:0] + 26'(y_i[c]);
+            new_word[c][57:26] = old_word[c][57:26] + 32'(operand_xxi[c]);
+          end
+          default: begin
+            new_word[c][31:0] = old_word[c][31:0] + 32'(y_xi[c]);
+            new_word[c][63:32] = old_word[c][63:32] + 32'(yy_i[c]);
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int c = 0; c < 2; c++) begin
+      write_word[c] <= new_word[c];
+    end
+    record_word_index <= (step == 3'd2) ? 2'd0 : ((step == 3'd3) ? 2'd1 : 2'd2);
+  end
+
+  // Record words and their slot's state, for the tree engine
+  assign record_channel0 = write_word[0];
+  assign record_channel1 = write_word[1];
+  assign record_slot = fold_slot;
+  assign record_close_stamp = line_stamp;
+  assign record_doublet = fold_doublet;
+  assign record_oversize = fold_oversize;
+  assign record_height = fold_height;
+
+  // Moment SRAMs, one per channel
+  sdu_sram_64x64 u_moment0 (
+    .clock              (clock),
+    .enable             (sram_enable),
+    .write              (sram_write),
+    .address            (sram_address),
+    .write_data         (write_word[0]),
+    .read_data          (sram_read_data[0]),
+    .bist_clock         (clock),
+    .bist_enable        (moment0_bist_enable),
+    .bist_memory_enable (moment0_bist_memory_enable),
+    .bist_write         (moment0_bist_write),
+    .bist_read          (moment0_bist_read),
+    .bist_address       (moment0_bist_address),
+    .bist_write_data    (moment0_bist_write_data)
+  );
+
+  sdu_sram_64x64 u_moment1 (
+    .clock              (clock),
+    .enable             (sram_enable),
+    .write              (sram_write),
+    .address            (sram_address),
+    .write_data         (write_word[1]),
+    .read_data          (sram_read_data[1]),
+    .bist_clock         (clock),
+    .bist_enable        (moment1_bist_enable),
+    .bist_memory_enable (moment1_bist_memory_enable),
+    .bist_write         (moment1_bist_write),
+    .bist_read          (moment1_bist_read),
+    .bist_address       (moment1_bist_address),
+    .bist_write_data    (moment1_bist_write_data)
+  );
+
+  assign moment0_bist_read_data = sram_read_data[0];
+  assign moment1_bist_read_data = sram_read_data[1];
+
+endmodule

@@ -1,0 +1,176 @@
+// SPI register port, mode 0, with its shift logic in spi_sclk and its register accesses in clk.
+// A frame is a command byte, a 16-bit word address, a turnaround byte and 32-bit data words.
+// Requests cross to clk as toggles through two-flop synchronizers, with address and data held
+// stable until the other side has seen the toggle. Read data is fetched during the turnaround
+// byte and during each word for the next one, so the master never waits.
+module sdu_spi (
+  input  logic        spi_clock,
+  input  logic        spi_csn,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        clock,
+  input  logic        reset_n,
+  output logic        register_write,
+  output logic        register_read,
+  output logic [15:0] register_address,
+  output logic [31:0] register_write_data,
+  input  logic        register_read_done,
+  input  logic [31:0] register_read_data
+);
+
+  logic        shift_reset_n;
+  logic [5:0]  header_count;
+  logic [4:0]  word_bit;
+  logic [30:0] shift_in;
+  logic        read_frame;
+  logic [15:0] word_address;
+  logic [31:0] shift_out;
+  logic        word_last_bit;
+  logic        header_done;
+
+  logic        write_toggle;
+  logic [15:0] write_address_held;
+  logic [31:0] write_data_held;
+  logic        read_toggle;
+  logic [15:0] read_address_held;
+  logic        read_ready;
+  logic        read_ack_spi;
+
+  logic        write_toggle_core;
+  logic        write_seen;
+  logic        read_toggle_core;
+  logic        read_seen;
+  logic        read_waiting;
+  logic        read_ack;
+  logic [31:0] read_data_held;
+
+  // Outside test mode a high spi_csn resets the shift logic
+  assign shift_reset_n = rst_n & (test_mode | ~spi_csn);
+
+  // Frame position
+  assign header_done = header_count[5];
+  assign word_last_bit = header_done & (word_bit == 5'd31);
+
+  always_ff @(posedge spi_clock or negedge shift_reset_n) begin
+    if (!shift_reset_n) begin
+      header_count <= '0;
+      word_bit <= '0;
+      shift_in <= '0;
+      read_frame <= 1'b0;
+      word_address <= '0;
+    end else begin
+      shift_in <= {shift_in[29:0], spi_mosi};
+      if (!header_done) begin
+        header_count <= header_count + 6'd1;
+      end else begin
+        word_bit <= word_bit + 5'd1;
+      end
+      if (header_count == 6'd7) begin
+        read_frame <= shift_in[6];
+      end
+      if (header_count == 6'd23) begin
+        word_address <= {shift_in[14:0], spi_mosi};
+      end else if (word_last_bit) begin
+        word_address <= word_address + 16'd1;
+      end
+    end
+  end
+
+  // Completed writes, kept through spi_csn until the core has taken them
+  always_ff @(posedge spi_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_toggle <= 1'b0;
+      write_address_held <= '0;
+      write_data_held <= '0;
+    end else if (word_last_bit & ~read_frame) begin
+      write_toggle <= ~write_toggle;
+      write_address_held <= word_address;
+      write_data_held <= {shift_in, spi_mosi};
+    end
+  end
+
+  // Read requests, the first after the address and each next one as a word starts
+  always_ff @(posedge spi_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_toggle <= 1'b0;
+      read_address_held <= '0;
+    end else if (read_frame & (header_count == 6'd23)) begin
+      read_toggle <= ~read_toggle;
+      read_address_held <= {shift_in[14:0], spi_mosi};
+    end else if (read_frame & ((header_count == 6'd31) | word_last_bit)) begin
+      read_toggle <= ~read_toggle;
+      read_address_held <= read_address_held + 16'd1;
+    end
+  end
+
+  sdu_sync u_read_ack_sync (
+    .clock   (spi_clock),
+    .reset_n (rst_n),
+    .d       (read_ack),
+    .q       (read_ack_spi)
+  );
+
+  assign read_ready = (read_ack_spi == read_toggle);
+
+  // MISO, launched on the rising edge before the master samples it
+  always_ff @(posedge spi_clock or negedge shift_reset_n) begin
+    if (!shift_reset_n) begin
+      shift_out <= '0;
+      spi_miso <= 1'b0;
+    end else if (read_frame & ((header_count == 6'd31) | word_last_bit)) begin
+      shift_out <= read_ready ? {read_data_held[30:0], 1'b0} : '0;
+      spi_miso <= read_ready & read_data_held[31];
+    end else begin
+      shift_out <= {shift_out[30:0], 1'b0};
+      spi_miso <= shift_out[31];
+    end
+  end
+
+  // Core side
+  sdu_sync #(
+    .WIDTH (2)
+  ) u_request_sync (
+    .clock   (clock),
+    .reset_n (reset_n),
+    .d       ({write_toggle, read_toggle}),
+    .q       ({write_toggle_core, read_toggle_core})
+  );
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_seen <= 1'b0;
+      read_seen <= 1'b0;
+      read_waiting <= 1'b0;
+      read_ack <= 1'b0;
+      register_write <= 1'b0;
+      register_read <= 1'b0;
+      register_address <= '0;
+      register_write_data <= '0;
+      read_data_held <= '0;
+    end else begin
+      register_write <= 1'b0;
+      register_read <= 1'b0;
+      if (read_waiting) begin
+        if (register_read_done) begin
+          read_waiting <= 1'b0;
+          read_data_held <= register_read_data;
+          read_ack <= read_seen;
+        end
+      end else if (write_toggle_core != write_seen) begin
+        write_seen <= write_toggle_core;
+        register_write <= 1'b1;
+        register_address <= write_address_held;
+        register_write_data <= write_data_held;
+      end else if (read_toggle_core != read_seen) begin
+        read_seen <= read_toggle_core;
+        read_waiting <= 1'b1;
+        register_read <= 1'b1;
+        register_address <= read_address_held;
+      end
+    end
+  end
+
+endmodule
