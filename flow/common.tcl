@@ -1,0 +1,79 @@
+# Settings, libraries and design queries shared by the layout steps
+
+set_thread_count 8
+
+set kit $::env(KIT_DIR)
+set build $::env(PNR_DIR)
+set design sdu_chip
+
+set sram_masters {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+# Slow corner only, where placement is judged
+read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+# The SRAMs' views give A_DOUT a capacitance limit of 6.4e-14 in picofarads, which no
+# cell meets. Their load tables end at 0.064 pF, the limit meant, so we read a run-time
+# copy with that value, and repair does not buffer every read data pin in vain.
+file mkdir $build/lib
+foreach master $sram_masters {
+  set channel [open $kit/lib/${master}_slow_1p08V_125C.lib]
+  set text [read $channel]
+  close $channel
+  if {[regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text] == 0} {
+    error "$master: no read data capacitance limit to mend"
+  }
+  set channel [open $build/lib/${master}_slow_1p08V_125C.lib w]
+  puts -nonewline $channel $text
+  close $channel
+  read_liberty $build/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Pad of a port, found through the port's net
+proc port_pad {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "no pad on port $port"
+}
+
+# Centre of an instance in database units
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Utilization as the floorplan counts it: standard cells over the core less the SRAMs
+# and their halos
+proc report_utilization {} {
+  set core [$::block getCoreArea]
+  set free [expr {double([$core dx]) * [$core dy]}]
+  set cells 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      set halo [expr {10 * $::dbu}]
+      set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+      set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+      set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+      set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+      set free [expr {$free - double($x1 - $x0) * ($y1 - $y0)}]
+    } elseif {[$master isCore]} {
+      set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set scale [expr {double($::dbu) * $::dbu}]
+  puts [format "utilization: %.1f%% (cells %.0f um2, core less SRAMs and halos %.0f um2)" \
+    [expr {100 * $cells / $free}] [expr {$cells / $scale}] [expr {$free / $scale}]]
+}

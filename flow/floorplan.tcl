@@ -1,0 +1,74 @@
+# Floorplan of sdu_chip
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Physical views
+read_lef $kit/lef/sg13g2_tech.lef
+read_lef $kit/lef/sg13g2_stdcell.lef
+read_lef $kit/lef/sg13g2_io.lef
+read_lef $kit/lef/bondpad_70x70.lef
+foreach master $sram_masters {
+  read_lef $kit/lef/$master.lef
+}
+
+read_verilog $::env(NETLIST)
+link_design $design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Core size
+# The core is sized for 52% of the area that the SRAMs and their halos leave. The SRAMs
+# with their 10 um halos take 1.11 mm2. The synthesized netlist has 1.74 mm2 of cells
+# once its flops are scan flops, and tie cells, repair and spare groups bring that to
+# about 1.86 mm2 after placement, which needs 1.86 / 0.52 = 3.58 mm2 beside the SRAMs.
+# So the core takes 4.7 mm2, here 2,200 by 2,160 um. The SRAM column, 1,728 um tall with
+# its halos, stands at the south end, and the rows above it hold the register port.
+set core_width 2200.0
+set core_height 2160.0
+
+# Pad ring depth
+# Bond pads sit outside the pads, and the seal ring with its spacing takes 60 um at the
+# die edge. Between the pads and the core, 55 um holds the core ring.
+set seal_margin 60.0
+set bond_pad_size 70.0
+set pad_depth 180.0
+set pad_width 80.0
+set ring_gap 55.0
+set pad_row_offset [expr {$seal_margin + $bond_pad_size}]
+set margin [expr {$pad_row_offset + $pad_depth + $ring_gap}]
+
+# Outline on the site and track grid
+set site_width 0.48
+set row_height 3.78
+set core_x [expr {ceil($margin / $site_width) * $site_width}]
+set core_y [expr {ceil($margin / $row_height) * $row_height}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {floor($core_height / $row_height) * $row_height}]
+set die_width [expr {ceil($core_width + 2 * $core_x)}]
+set die_height [expr {ceil($core_height + 2 * $core_y)}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Signals stay below the supply layers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+source [file join [file dirname [info script]] pads.tcl]
+source [file join [file dirname [info script]] macros.tcl]
+
+# Scan flops, before the power grid
+source [file join [file dirname [info script]] scan.tcl]
+replace_scan_flops
+
+source [file join [file dirname [info script]] power.tcl]
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def
+report_design_area
