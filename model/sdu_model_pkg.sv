@@ -104,8 +104,12 @@ package sdu_model_pkg;
     int malformed_runs;
     int lines;
     int next_number;
+    // Judges geometry against skipped runs too, which the specification rules out; only for showing that the
+    // bench's check of that rule fails
+    bit broken_geometry;
 
     function new();
+      broken_geometry = 1'b0;
       lost_lines = 0;
       malformed_runs = 0;
       lines = 0;
@@ -172,6 +176,8 @@ package sdu_model_pkg;
             if (x + length > LINE_PIXELS || x < last_end + 2) begin
               malformed_runs++;
               state = SKIP;
+              if (broken_geometry)
+                last_end = x + length - 1;
             end
             else begin
               run = new();
@@ -409,9 +415,13 @@ package sdu_model_pkg;
     int depth_forced;
     int ambiguities;
     string ambiguity;
+    // Frees closed and released slots one line late, against the specification; only for
+    // showing that the bench's check of that rule fails
+    bit broken_slot_free;
 
     function new(int slot_count, sdu_tree shared_tree);
       slots = slot_count;
+      broken_slot_free = 1'b0;
       tree = shared_tree;
       ignored_objects = 0;
       released_slots = 0;
@@ -695,8 +705,8 @@ package sdu_model_pkg;
         object = slot_object[s];
         if (object != null && absorbed[s]) begin
           slot_object[s] = null;
-          maybe_free_line[s] = number + 1;
-          free_line[s] = number + 2;
+          maybe_free_line[s] = broken_slot_free ? number + 2 : number + 1;
+          free_line[s] = maybe_free_line[s];
           released_slots++;
           released.push_back(s);
           if (object.crop || object.crop_unknown) begin
@@ -706,8 +716,8 @@ package sdu_model_pkg;
         end
         else if (object != null && !has_run[s]) begin
           slot_object[s] = null;
-          maybe_free_line[s] = number + 1;
-          free_line[s] = number + 1;
+          maybe_free_line[s] = broken_slot_free ? number + 2 : number + 1;
+          free_line[s] = maybe_free_line[s];
           decision = decide(object, line);
           closures.push_back(decision);
         end

@@ -144,6 +144,11 @@ module sdu_model_selftest;
     expect_value("malformed abutting run", receiver.malformed_runs, 2);
     expect_value("run two past the previous", receiver.committed[$].runs.size(), 2);
     expect_value("run two past the previous pixel", receiver.committed[$].at(7), 16'h0707);
+    words = {header_word(5, 3), 16'h0101, 16'h0101, 16'h0101, header_word(62, 4), 16'h0101, 16'h0101, 16'h0101, 16'h0101,
+             header_word(9, 2), 16'h0909, 16'h0909, 16'h0000};
+    put_words(receiver, words);
+    expect_value("malformed past the line, judged against the accepted run", receiver.malformed_runs, 3);
+    expect_value("run after a skipped run", receiver.committed[$].at(10), 16'h0909);
     // framing errors
     words = {header_word(0, 1), 16'h0101, 16'h0123, header_word(4, 1), 16'h0101, 16'h0000, header_word(9, 1), 16'h0909, 16'h0000};
     put_words(receiver, words);
@@ -306,6 +311,19 @@ module sdu_model_selftest;
     labeler.bank_freed(labeler.bank_owner[0], 4100.0, 4200.0);
     labeler.label_line(make_line(4, '{10, 30}, '{11, 31}));
     expect_value("ambiguous bank flagged", labeler.ambiguities, 1);
+    // a closed slot is free from the line after its closing line, a released slot from the line after the merge
+    labeler = new(1, tree);
+    labeler.label_line(make_line(0, '{0}, '{1}));
+    labeler.label_line(make_line(1, none, none));
+    labeler.label_line(make_line(2, '{5}, '{6}));
+    expect_value("closed slot free on the next line", labeler.slot_object[0] != null ? labeler.slot_object[0].first_line : -1, 2);
+    labeler = new(2, tree);
+    labeler.label_line(make_line(0, '{0, 4}, '{1, 5}));
+    labeler.label_line(make_line(1, '{0}, '{5}));
+    labeler.label_line(make_line(2, '{0, 20}, '{1, 21}));
+    expect_value("released slot free on the next line", labeler.slot_object[1] != null ? labeler.slot_object[1].first_line : -1, 2);
+    labeler.label_line(make_line(3, '{0, 20, 30}, '{1, 21, 31}));
+    expect_value("no slot for the object after it", labeler.ignored_objects, 1);
   endtask
 
   task automatic check_ignored();

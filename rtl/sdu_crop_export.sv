@@ -63,7 +63,6 @@ module sdu_crop_export #(
   logic                   slot_has_crop;
   logic                   crop_follows;
   logic [3:0]             slot_origin;
-  logic [3:0]             record_origin;
   logic [6:0]             height_saturated;
   logic [ENTRY_WIDTH-1:0] new_entry;
 
@@ -123,16 +122,14 @@ module sdu_crop_export #(
     end
   end
 
-  // The header gives the window origin only when the crop follows
   assign crop_follows = slot_has_crop & export_enable;
-  assign record_origin = crop_follows ? slot_origin : 4'd0;
   assign height_saturated = (decision_height > 7'd64) ? 7'd64 : decision_height;
   assign queue_full = queue_count[4];
   assign push = decision_valid & ~queue_full;
 
   assign new_entry = {crop_follows, decision_doublet, decision_depth, decision_oversize, decision_class,
                       decision_slot, decision_close_stamp, decision_stamp, decision_area, height_saturated,
-                      record_origin};
+                      slot_origin};
 
   // Bank hand-back
   always_ff @(posedge clock or negedge reset_n) begin

@@ -2,7 +2,8 @@
 // Four emitted pixels are packed into one word, and the word goes out on one write bus to
 // every bank whose window covers it, each with its own enable and address. A bank is busy
 // from the opening of an object with a crop until the export frees it, and the export reads
-// the banks through the same bank registers when no write is due.
+// the banks through the same bank registers when no write is due. Every object's window
+// origin is kept until its decision, with or without a crop, for the record header.
 module sdu_crop_writer #(
   parameter int SLOTS = 8
 ) (
@@ -46,6 +47,7 @@ module sdu_crop_writer #(
   logic [47:0]        pack;
   logic [SLOTS-1:0]   window_active;
   logic [5:0]         window_row [SLOTS];
+  logic [3:0]         window_origin [SLOTS];
   logic [63:0]        write_data;
   logic               word_complete;
   logic [SLOTS-1:0]   bank_enable;
@@ -83,22 +85,36 @@ module sdu_crop_writer #(
   // Window state per slot
   for (genvar s = 0; s < SLOTS; s++) begin : g_window
     logic opens;
+    logic closes;
     logic ends;
     logic released;
 
     assign opens = emit_valid & emit_line_start & emit_open_mask[s];
+    assign closes = emit_valid & emit_line_end & emit_close_mask[s];
     assign ends = emit_valid & emit_line_end & (emit_close_mask[s] | emit_release_mask[s]);
     assign released = emit_valid & emit_line_end & emit_release_mask[s];
+
+    // Origin of the open object, and of the closed one until its decision
+    // The slot may open again before the closed object's decision comes, so the header's origin is
+    // copied aside at closure.
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        window_origin[s] <= '0;
+        bank_origin[s*4 +: 4] <= '0;
+      end else if (opens) begin
+        window_origin[s] <= emit_open_origin[s*4 +: 4];
+      end else if (closes) begin
+        bank_origin[s*4 +: 4] <= window_origin[s];
+      end
+    end
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         window_active[s] <= 1'b0;
         window_row[s] <= '0;
-        bank_origin[s*4 +: 4] <= '0;
       end else if (opens & emit_open_crop[s]) begin
         window_active[s] <= 1'b1;
         window_row[s] <= '0;
-        bank_origin[s*4 +: 4] <= emit_open_origin[s*4 +: 4];
       end else if (path_reset | opens | ends) begin
         window_active[s] <= 1'b0;
       end else if (emit_valid & emit_line_start & window_active[s] & ~window_row[s][5]) begin
@@ -132,8 +148,8 @@ module sdu_crop_writer #(
     logic       write_due;
     logic       read_due;
 
-    assign window_word = emit_x[5:2] - bank_origin[s*4 +: 4];
-    assign covers = (emit_x[5:2] >= bank_origin[s*4 +: 4]) & ~window_word[3];
+    assign window_word = emit_x[5:2] - window_origin[s];
+    assign covers = (emit_x[5:2] >= window_origin[s]) & ~window_word[3];
     assign write_due = word_complete & window_active[s] & ~window_row[s][5] & covers;
     assign read_due = read_enable & (read_slot == 4'(s));
 

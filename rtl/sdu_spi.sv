@@ -2,7 +2,8 @@
 // A frame is a command byte, a 16-bit word address, a turnaround byte and 32-bit data words.
 // Requests cross to clk as toggles through two-flop synchronizers, with address and data held
 // stable until the other side has seen the toggle. Read data is fetched during the turnaround
-// byte and during each word for the next one, so the master never waits.
+// byte and during each word for the next one, so the master never waits. The answer comes back
+// as held data and a toggle, and is captured into an spi_sclk register before MISO sends it.
 module sdu_spi (
   input  logic        spi_clock,
   input  logic        spi_csn,
@@ -34,10 +35,21 @@ module sdu_spi (
   logic        write_toggle;
   logic [15:0] write_address_held;
   logic [31:0] write_data_held;
+  logic        word_start;
+  logic        request_due;
+  logic        request;
+  logic [15:0] request_address;
   logic        read_toggle;
   logic [15:0] read_address_held;
-  logic        read_ready;
   logic        read_ack_spi;
+  logic        read_ack_taken;
+  logic        read_outstanding;
+  logic        read_answered;
+  logic        fetch_due;
+  logic [15:0] fetch_address;
+  logic        answer_wanted;
+  logic        word_valid;
+  logic [31:0] read_word;
 
   logic        write_toggle_core;
   logic        write_seen;
@@ -93,19 +105,40 @@ module sdu_spi (
   end
 
   // Read requests, the first after the address and each next one as a word starts
+  // Only one request is in flight. The core's answer stays in read_data_held until the next request,
+  // so it is stable from its toggle until it has been captured here.
+  assign word_start = read_frame & ((header_count == 6'd31) | word_last_bit);
+  assign request_due = (read_frame & (header_count == 6'd23)) | word_start | fetch_due;
+  assign read_outstanding = (read_toggle != read_ack_taken);
+  assign read_answered = (read_ack_spi != read_ack_taken);
+  assign request = request_due & ~read_outstanding;
+  assign request_address = (header_count == 6'd23) ? {shift_in[14:0], spi_mosi} : fetch_address;
+
   always_ff @(posedge spi_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_toggle <= 1'b0;
       read_address_held <= '0;
-    end else if (read_frame & (header_count == 6'd23)) begin
+    end else if (request) begin
       read_toggle <= ~read_toggle;
-      read_address_held <= {shift_in[14:0], spi_mosi};
-    end else if (read_frame & ((header_count == 6'd31) | word_last_bit)) begin
-      read_toggle <= ~read_toggle;
-      read_address_held <= read_address_held + 16'd1;
+      read_address_held <= request_address;
     end
   end
 
+  always_ff @(posedge spi_clock or negedge shift_reset_n) begin
+    if (!shift_reset_n) begin
+      fetch_due <= 1'b0;
+      fetch_address <= '0;
+    end else begin
+      fetch_due <= request_due & ~request;
+      if (request) begin
+        fetch_address <= request_address + 16'd1;
+      end else if (read_frame & (header_count == 6'd23)) begin
+        fetch_address <= request_address;
+      end
+    end
+  end
+
+  // Answer capture
   sdu_sync u_read_ack_sync (
     .clock   (spi_clock),
     .reset_n (rst_n),
@@ -113,16 +146,44 @@ module sdu_spi (
     .q       (read_ack_spi)
   );
 
-  assign read_ready = (read_ack_spi == read_toggle);
+  always_ff @(posedge spi_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ack_taken <= 1'b0;
+      read_word <= '0;
+    end else if (read_answered) begin
+      read_ack_taken <= read_ack_spi;
+      read_word <= read_data_held;
+    end
+  end
+
+  // A word whose answer has not come by its first bit is sent as zeros, and its late answer is
+  // dropped, so the words after it keep their addresses. An answer to an earlier frame is dropped too.
+  always_ff @(posedge spi_clock or negedge shift_reset_n) begin
+    if (!shift_reset_n) begin
+      answer_wanted <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      if (request) begin
+        answer_wanted <= 1'b1;
+      end else if (read_answered | word_start) begin
+        answer_wanted <= 1'b0;
+      end
+      if (word_start) begin
+        word_valid <= 1'b0;
+      end else if (read_answered & answer_wanted) begin
+        word_valid <= 1'b1;
+      end
+    end
+  end
 
   // MISO, launched on the rising edge before the master samples it
   always_ff @(posedge spi_clock or negedge shift_reset_n) begin
     if (!shift_reset_n) begin
       shift_out <= '0;
       spi_miso <= 1'b0;
-    end else if (read_frame & ((header_count == 6'd31) | word_last_bit)) begin
-      shift_out <= read_ready ? {read_data_held[30:0], 1'b0} : '0;
-      spi_miso <= read_ready & read_data_held[31];
+    end else if (word_start) begin
+      shift_out <= word_valid ? {read_word[30:0], 1'b0} : '0;
+      spi_miso <= word_valid & read_word[31];
     end else begin
       shift_out <= {shift_out[30:0], 1'b0};
       spi_miso <= shift_out[31];

@@ -11,7 +11,7 @@ module sdu_tb;
   localparam real RESET_NS = 200.0;
   localparam real CROSSING_NS = 80.0;
   localparam int DROP_PERIOD_START = 2750;
-  localparam int FASTEST_LINE_WORDS = 45;
+  localparam int FIRST_SLOT_WORDS = 46;
 
   localparam int ADDRESS_ID = 16'h0000;
   localparam int ADDRESS_CONTROL = 16'h0001;
@@ -137,6 +137,7 @@ module sdu_tb;
   real reset_release_ns = 0.0;
   bit core_in_reset = 1'b1;
   bit outputs_checked = 1'b0;
+  string broken_check = "";
 
   // Records
   sdu_record observed[$];
@@ -186,7 +187,11 @@ module sdu_tb;
   real power_from_ns = 0.0;
   real power_to_ns = 0.0;
   int late_lines = 0;
-  int longest_fast_line = 0;
+  int moved_lines = 0;
+  real plan_end_span_ns = 0.0;
+  real shortest_end_gap_ns = 1.0e30;
+  bit start_scheduled = 1'b0;
+  real start_scheduled_cycles = 0.0;
 
   // West driver
   sdu_west_item west_queue[$];
@@ -211,6 +216,11 @@ module sdu_tb;
       error_prints++;
       $display("ERROR [%0s] at %0.3f ns: %0s", test_name, $realtime, text);
     end
+  endfunction
+
+  // +break=NAME turns one check's expectation around, to show that the check fails on a bad input
+  function automatic bit breaking(string name);
+    return broken_check == name;
   endfunction
 
   function automatic void note(string text);
@@ -542,6 +552,8 @@ module sdu_tb;
     for (int i = 0; i < 12; i++) begin
       counter_read[i] = words[i];
       wanted = count[i] - baseline[i];
+      if (i == COUNT_LOST_LINES && breaking("lost_after_reset"))
+        wanted++;
       if (wanted > 65535)
         wanted = 65535;
       if (mask[i] && words[i] != 32'(wanted))
@@ -565,6 +577,33 @@ module sdu_tb;
       fail($sformatf("IRQ_STATUS reads %08h, bits above 6 set", value));
   endtask
 
+  // Registers at their reset values, in one burst from ID; STATUS.DROP_LOST and PIXEL_IN_RESET and DROP_PERIOD
+  // follow the inputs and are checked elsewhere
+  task automatic check_reset_values(input string when);
+    logic [31:0] words[$];
+    bit [31:0] wanted[10];
+    bit [31:0] mask;
+    foreach (wanted[i])
+      wanted[i] = 32'h0;
+    wanted[ADDRESS_ID] = 32'h53440100 + slots;
+    wanted[ADDRESS_CONTROL] = 32'h004;
+    wanted[ADDRESS_DROP_DELAY] = minimum_drop_delay();
+    wanted[ADDRESS_PULSE_WIDTH] = 32'd1;
+    if (breaking("reset_values"))
+      wanted[ADDRESS_CONTROL] = 32'h005;
+    spi_read(ADDRESS_ID, 10, words);
+    foreach (wanted[i]) begin
+      mask = 32'hffffffff;
+      if (i == ADDRESS_STATUS)
+        mask = 32'hffffffcf;
+      if (i == ADDRESS_DROP_PERIOD)
+        mask = 32'h0;
+      if ((words[i] & mask) !== (wanted[i] & mask))
+        fail($sformatf("%0s: register %04h reads %08h, reset value %08h under mask %08h", when, i, words[i], wanted[i],
+                       mask));
+    end
+  endtask
+
   //==========================================================================================================
   // West driver: each line's first word is launched at the first pix_clk edge at or after its slot
 
@@ -578,14 +617,52 @@ module sdu_tb;
     west_queue.push_back(item);
   endtask
 
+  function automatic real pix_edge_at_or_after(real time_ns);
+    longint index;
+    index = longint'($ceil((time_ns - pix_origin_ns - EPS) / pix_period_ns));
+    return $floor((pix_origin_ns + index * pix_period_ns) * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  // END words go out at the first pix_clk edge at or after slots spacing_cycles apart, each line's words back to
+  // back before its END; a line that does not fit after the previous END takes the next slot. The first slot
+  // leaves room for a line of FIRST_SLOT_WORDS words after first_ns.
   task automatic west_plan(input sdu_plan plan, input real first_ns, input int spacing_cycles);
     bit [15:0] words[$];
+    real previous_end_ns;
+    real end_ns;
+    real start_ns;
+    int slot;
+    previous_end_ns = pix_edge_at_or_after(first_ns) - pix_period_ns;
+    slot = 0;
     for (int n = 0; n < plan.size(); n++) begin
       if (!plan.line[n].legal())
         fail($sformatf("bench plan line %0d breaks the line rules", n));
       plan.line[n].words(words);
-      if (spacing_cycles <= 64 && words.size() > longest_fast_line)
-        longest_fast_line = words.size();
+      forever begin
+        end_ns = pix_edge_at_or_after(first_ns + (FIRST_SLOT_WORDS - 1) * pix_period_ns + slot * spacing_cycles * period_ns);
+        start_ns = end_ns - (words.size() - 1) * pix_period_ns;
+        if (start_ns >= previous_end_ns + pix_period_ns - EPS)
+          break;
+        slot++;
+        moved_lines++;
+      end
+      if (n > 0 && end_ns - previous_end_ns < shortest_end_gap_ns)
+        shortest_end_gap_ns = end_ns - previous_end_ns;
+      west_line(words, start_ns);
+      if (n == 0)
+        plan_end_span_ns = -end_ns;
+      previous_end_ns = end_ns;
+      slot++;
+    end
+    plan_end_span_ns += previous_end_ns;
+  endtask
+
+  // The plan's R1 schedule: each line's first word at the first pix_clk edge at or after a multiple of
+  // spacing_cycles
+  task automatic west_plan_starts(input sdu_plan plan, input real first_ns, input int spacing_cycles);
+    bit [15:0] words[$];
+    for (int n = 0; n < plan.size(); n++) begin
+      plan.line[n].words(words);
       west_line(words, first_ns + n * spacing_cycles * period_ns);
     end
   endtask
@@ -947,7 +1024,12 @@ module sdu_tb;
     foreach (closing_history[i])
       if (closing_history[i] < decision.closing_end_ns - EPS && closing_history[i] > decision.closing_end_ns - 300.0 * period_ns)
         contended = 1'b1;
-    if (!contended) begin
+    if (!contended && start_scheduled) begin
+      cycles = cycles_of(record.sop_ns - decision.closing_end_ns);
+      if (cycles > start_scheduled_cycles)
+        start_scheduled_cycles = cycles;
+    end
+    else if (!contended) begin
       cycles = cycles_of(record.sop_ns - decision.closing_end_ns);
       uncontended_records++;
       if (cycles > max_decision_cycles)
@@ -1069,6 +1151,12 @@ module sdu_tb;
         if (outputs_checked && (ebus_valid !== 1'b0 || sort_out !== 4'b0000))
           fail($sformatf("ebus_valid %b and sort_out %b while the core is in reset", ebus_valid, sort_out));
       end
+      if (outputs_checked && !rst_n &&
+          ({ebus_clk, ebus_valid, ebus_sop, ebus_eop, sort_out, irq, spi_miso, scan_out} !== 15'd0 || breaking("reset_ports")))
+        fail($sformatf("while rst_n is low: ebus_clk %b ebus_valid %b ebus_sop %b ebus_eop %b sort_out %b irq %b spi_miso %b scan_out %b",
+                       ebus_clk, ebus_valid, ebus_sop, ebus_eop, sort_out, irq, spi_miso, scan_out));
+      if (outputs_checked && spi_csn && (spi_miso !== 1'b0 || breaking("miso_idle")))
+        fail($sformatf("spi_miso is %b while spi_csn is high", spi_miso));
       if (outputs_checked) begin
         if ($isunknown({ebus_clk, ebus_valid, sort_out, irq, scan_out}))
           fail($sformatf("unknown control output: ebus_clk %b ebus_valid %b sort_out %b irq %b scan_out %b", ebus_clk,
@@ -1076,7 +1164,8 @@ module sdu_tb;
         if (ebus_valid === 1'b1 && $isunknown({ebus_sop, ebus_eop, ebus_data}))
           fail("unknown east data while ebus_valid is high");
         if (!spi_csn && $isunknown(spi_miso))
-          fail($sformatf("unknown spi_miso during a transfer to address %04h", spi_frame_address));
+          fail($sformatf("unknown spi_miso during a transfer to address %04h, %0.1f ns after spi_sclk rose", spi_frame_address,
+                         $realtime - spi_last_rise_ns));
       end
       if (rst_n && scan_out !== 4'b0000 && outputs_checked)
         fail($sformatf("scan_out is %b outside test mode", scan_out));
@@ -1164,6 +1253,37 @@ module sdu_tb;
     load_tree(nodes);
   endtask
 
+  // ebus_clk runs at half the clk rate whenever the core is out of reset
+  task automatic expect_ebus_clock_running(input string when);
+    int rises;
+    bit previous;
+    rises = 0;
+    previous = ebus_clk;
+    repeat (8) begin
+      @(negedge clk);
+      if (ebus_clk === 1'b1 && previous === 1'b0)
+        rises++;
+      previous = ebus_clk;
+    end
+    if (rises != 4 || breaking("ebus_clock"))
+      fail($sformatf("%0s: ebus_clk rose %0d times in 8 clk cycles", when, rises));
+  endtask
+
+  // The tree SRAM keeps its contents through rst_n
+  task automatic check_tree_kept(input int count, input string when);
+    logic [31:0] readback[$];
+    logic [47:0] wanted;
+    spi_read(ADDRESS_TREE, 2 * count, readback);
+    for (int n = 0; n < count; n++) begin
+      wanted = tree.node[n];
+      if (breaking("tree_kept"))
+        wanted[0] = !wanted[0];
+      if (readback[2 * n] !== wanted[31:0] || readback[2 * n + 1] !== {16'd0, wanted[47:32]})
+        fail($sformatf("%0s: tree node %0d reads %04h%08h, written %012h", when, n, readback[2 * n + 1][15:0],
+                       readback[2 * n], wanted));
+    end
+  endtask
+
   task automatic load_leaf_tree(input int klass);
     logic [47:0] nodes[$];
     nodes.push_back(leaf(klass));
@@ -1178,15 +1298,21 @@ module sdu_tb;
     wait_west_idle();
   endtask
 
-  // The resets fall just after time 0, so that the chip's reset inputs see an edge whatever state it starts in
+  // The resets fall just after time 0. A simulator applies an asynchronous reset only on its edge, and from a
+  // random start the synchronized resets may already be low, so flops on east_clk, which stops in reset, see no
+  // edge. We give rst_n a first pulse, let the synchronizers release, and judge outputs from a second pulse on.
   task automatic power_up();
     logic [31:0] id;
     #(1.0);
     spi_csn = 1'b1;
     assert_reset();
-    #(3.0 * period_ns);
+    #(first_reset_ns);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    assert_reset();
+    #(2.0 * period_ns);
     outputs_checked = 1'b1;
-    #(first_reset_ns - 3.0 * period_ns);
+    #(first_reset_ns - 2.0 * period_ns);
     release_reset();
     spi_read1(ADDRESS_ID, id);
     if (id[31:8] != 24'h534401 || id[7:0] < 6 || id[7:0] > 10)
@@ -1194,6 +1320,7 @@ module sdu_tb;
     else
       slots = id[7:0];
     labeler = new(slots, tree);
+    labeler.broken_slot_free = breaking("slot_free");
     labeler.window_early_ns = CROSSING_NS + period_ns;
     labeler.window_late_ns = 70.0 * period_ns;
     reset_model_state();
@@ -1321,6 +1448,14 @@ module sdu_tb;
     drain(limit_ns);
   endtask
 
+  task automatic send_and_drain_starts(input sdu_plan plan, input int spacing_cycles, input real limit_ns);
+    bit [15:0] words[$];
+    words.push_back(16'h0000);
+    west_line(words, $realtime + 50.0);
+    west_plan_starts(plan, $realtime + 50.0 + spacing_cycles * period_ns, spacing_cycles);
+    drain(limit_ns);
+  endtask
+
   // pix_clk and clk come back to the same phase every 80 ns; cells sent on that grid see the same sampling
   task automatic align_to_clocks();
     real grid;
@@ -1381,15 +1516,19 @@ module sdu_tb;
     check_irq_status(7'h00, 7'h7f);
     foreach (matched_class[i])
       classes[matched_class[i]]++;
-    note($sformatf("classes %0d %0d %0d %0d, lines %0d, longest line %0d words", classes[0], classes[1], classes[2],
-                   classes[3], plan.size(), longest_fast_line));
+    note($sformatf("classes %0d %0d %0d %0d, lines %0d, ENDs %0.3f cycles apart on average, %0.3f at the least",
+                   classes[0], classes[1], classes[2], classes[3], plan.size(), cycles_of(plan_end_span_ns / (plan.size() - 1)),
+                   cycles_of(shortest_end_gap_ns)));
     if (late_lines != 0)
-      fail($sformatf("%0d lines left the driver later than their 64-cycle slot", late_lines));
-    if (longest_fast_line > FASTEST_LINE_WORDS)
-      fail($sformatf("a line of %0d words does not fit a 64-cycle slot", longest_fast_line));
+      fail($sformatf("%0d lines left the driver later than their slot", late_lines));
+    if (moved_lines != 0)
+      fail($sformatf("%0d lines did not fit their 64-cycle END slot", moved_lines));
+    if (plan_end_span_ns > (plan.size() - 1) * 64.0 * period_ns + pix_period_ns + EPS)
+      fail($sformatf("ENDs %0.3f cycles apart on average, not 64", cycles_of(plan_end_span_ns / (plan.size() - 1))));
     if (power_to_ns <= power_from_ns)
       fail("no stretch with every slot open while crops went out");
-    if (late_lines == 0 && longest_fast_line <= FASTEST_LINE_WORDS && missing_records == 0 &&
+    if (late_lines == 0 && moved_lines == 0 && missing_records == 0 && !breaking("line_rate") &&
+        plan_end_span_ns <= (plan.size() - 1) * 64.0 * period_ns + pix_period_ns + EPS &&
         counter_read[COUNT_LOST_LINES] == 0 && counter_read[COUNT_LINES] == receiver.lines - baseline[COUNT_LINES])
       $display("FIGURE line_cycles 64");
     else
@@ -1418,6 +1557,12 @@ module sdu_tb;
     plan.add_run(4, 2, 30, 4, 1);
     void'(plan.at(5));
     send_and_drain(plan, 64, 20000.0);
+
+    // the same with line starts every 64 cycles, which the specification lists as a limitation: reported, not judged
+    start_scheduled = 1'b1;
+    send_and_drain_starts(plan, 64, 20000.0);
+    start_scheduled = 1'b0;
+    $display("NOTE start_scheduled_decision_cycles %0.1f", start_scheduled_cycles);
 
     // the same in the last slot, with every other slot open and folding on the closing line
     plan = new();
@@ -1579,6 +1724,29 @@ module sdu_tb;
     plan.add_run(line_number, pitch * extra + 2, 2, 8, 10 + extra);
     void'(plan.at(2 * slots + 9));
     send_and_drain(plan, 64, 60000.0);
+
+    // a slot that closes on line L takes a new object on line L + 1 when every other slot is busy
+    plan = new();
+    for (int i = 0; i < slots; i++)
+      plan.add_column(0, i == 3 ? 5 : 12, 4 * i + 1, 2, 70 + i);
+    plan.add_column(6, 4, 50, 2, 69);
+    void'(plan.at(12));
+    send_and_drain(plan, 64, 40000.0);
+
+    // a slot absorbed on line M takes a new object on line M + 1 when every other slot is busy, and the object after
+    // it on line M + 2 finds no slot
+    plan = new();
+    for (int i = 0; i < slots; i++)
+      if (i != 5 && i != 6)
+        plan.add_column(0, 14, 4 * i + 1, 2, 90 + i);
+    plan.add_column(0, 5, 21, 2, 95);
+    plan.add_run(5, 21, 6, 5, 95);
+    plan.add_column(6, 8, 21, 2, 96);
+    plan.add_column(0, 5, 25, 2, 97);
+    plan.add_column(6, 2, 50, 2, 98);
+    plan.add_column(7, 3, 56, 2, 99);
+    void'(plan.at(14));
+    send_and_drain(plan, 64, 40000.0);
 
     // an object of 67 lines goes to waste
     plan = new();
@@ -1778,11 +1946,12 @@ module sdu_tb;
     send_and_drain(small_cell(10, 1), 128, 20000.0);
 
     // malformed runs inside lines of a good cell
+    // malformed runs inside lines of two good cells; the run after each is judged against the accepted run before
     words = {header_word(5, 3), pixel_word(5, 0, 2), pixel_word(6, 0, 2), pixel_word(7, 0, 2), header_word(62, 4),
-             16'h0101, 16'h0101, 16'h0101, 16'h0101, 16'h0000};
+             16'h0101, 16'h0101, 16'h0101, 16'h0101, header_word(9, 2), pixel_word(9, 0, 3), pixel_word(10, 0, 3), 16'h0000};
     west_line(words, $realtime + 50.0);
     words = {header_word(5, 3), pixel_word(5, 1, 2), pixel_word(6, 1, 2), pixel_word(7, 1, 2), header_word(7, 2),
-             16'h0202, 16'h0202, 16'h0000};
+             16'h0202, 16'h0202, header_word(9, 2), pixel_word(9, 1, 3), pixel_word(10, 1, 3), 16'h0000};
     west_line(words, $realtime + 50.0 + slot_ns);
     words = {16'h0000};
     west_line(words, $realtime + 50.0 + 2.0 * slot_ns);
@@ -1898,8 +2067,12 @@ module sdu_tb;
     logic [31:0] value;
     real base;
     int delay_before;
+    logic [47:0] nodes[$];
     standard_setup(3000, 1'b1, 1000.0);
-    load_leaf_tree(1);
+    nodes.push_back(leaf(1));
+    for (int n = 1; n < 4; n++)
+      nodes.push_back({random.next(), random.next()} & 48'hfcff_ffff_ffff);
+    load_tree(nodes);
 
     // rst_n alone: a crop on the bus, a pulse pending, cells open and a line on the west bus
     plan = new();
@@ -1916,11 +2089,9 @@ module sdu_tb;
       fail("bench: no record on the bus or no pulse pending when rst_n falls");
     reset_in_traffic(RESET_NS);
     wait_cycles(1);
-    spi_read(ADDRESS_ID, 2, readback);
-    if (readback[0][31:8] !== 24'h534401 || (readback[1] & 32'h106) !== 32'h004)
-      fail($sformatf("right after rst_n: ID %08h CONTROL %08h", readback[0], readback[1]));
+    check_reset_values("right after rst_n in traffic");
+    check_tree_kept(4, "after rst_n in traffic");
     configure(1'b1, 1'b0, 400, 1);
-    load_leaf_tree(1);
     drain(80000.0);
 
     // the pixel-path reset alone: a decision in flight stays, the line on the west bus is lost
@@ -1938,6 +2109,7 @@ module sdu_tb;
     receiver.reset();
     wait_west_idle();
     expect_register(ADDRESS_STATUS, 32'h20, 32'h20, "PIXEL_IN_RESET while the pixel path is held");
+    expect_ebus_clock_running("while the pixel path is held");
     spi_write1(ADDRESS_CONTROL, control_word(1'b1, 1'b0, 1'b0, 1'b0));
     receiver.reset();
     pixel_words_dropped = 1'b0;
@@ -1949,6 +2121,7 @@ module sdu_tb;
     west_plan(plan, $realtime + 5.0, 64);
     drain(60000.0);
     expect_register(ADDRESS_STATUS, 32'h00, 32'h20, "PIXEL_IN_RESET after the pixel path is back");
+    check_counters(12'h001);
 
     // spi_csn alone: a write cut short is not written, the next frame right after works
     plan = new();
@@ -1975,12 +2148,11 @@ module sdu_tb;
     wait_until_ns(base + 3.0 * 64.0 * period_ns + 20.0);
     reset_in_traffic(RESET_NS);
     wait_cycles(1);
-    spi_read1(ADDRESS_CONTROL, value);
-    if ((value & 32'h106) !== 32'h004)
-      fail($sformatf("CONTROL reads %08h right after rst_n", value));
+    check_reset_values("right after rst_n with the pixel path held");
     configure(1'b1, 1'b0, 400, 1);
     drain(30000.0);
     send_and_drain(small_cell(20, 11), 64, 30000.0);
+    check_counters(12'hfff);
     print_figure_decision();
   endtask
 
@@ -2032,6 +2204,7 @@ module sdu_tb;
       sacrificial_line();
       send_and_drain(small_cell(10 + k, 20 + k), 64, 20000.0);
     end
+    check_counters(12'h001);
 
     // rst_n in each cycle of a write's hand-off into clk
     for (int k = -3; k < 11; k++) begin
@@ -2073,7 +2246,7 @@ module sdu_tb;
     logic [47:0] nodes[$];
     logic [47:0] node;
     int unmapped[$];
-    expect_register(ADDRESS_CONTROL, 32'h004, 32'hfffffffe, "CONTROL after reset");
+    check_reset_values("after power-on");
     expect_register(ADDRESS_DROP_PERIOD, DROP_PERIOD_START, 32'hffffffff, "DROP_PERIOD before two drop_phase edges");
     expect_register(ADDRESS_STATUS, 32'h00, 32'h7f, "STATUS after reset");
     expect_register(ADDRESS_IRQ_STATUS, 32'h00, 32'hffffffff, "IRQ_STATUS after reset");
@@ -2165,7 +2338,7 @@ module sdu_tb;
     fork
       send_and_drain(small_cell(20, 3), 64, 60000.0);
       begin
-        wait_until_ns($realtime + 4.0 * 64.0 * period_ns - 3175.0 + 400.0);
+        wait_until_ns($realtime + 4.0 * 64.0 * period_ns + (FIRST_SLOT_WORDS - 1) * pix_period_ns - 3175.0 + 400.0);
         spi_read(ADDRESS_TREE, 2, readback);
       end
     join
@@ -2179,7 +2352,8 @@ module sdu_tb;
       fail($sformatf("ID reads %08h while rst_n is low", value));
     #(RESET_NS);
     release_reset();
-    expect_register(ADDRESS_ID, 32'h53440100 + slots, 32'hffffffff, "ID after reset");
+    check_reset_values("after rst_n");
+    check_tree_kept(16, "after rst_n");
     print_figure_decision();
   endtask
 
@@ -2213,10 +2387,14 @@ module sdu_tb;
     spi_write1(ADDRESS_CONTROL, control_word(1'b0, 1'b1, 1'b1, 1'b1));
     expect_register(ADDRESS_CONTROL, control_word(1'b0, 1'b1, 1'b1, 1'b0), 32'h1ff, "CONTROL while BIST runs");
     spi_read1(ADDRESS_STATUS, value);
-    if (!value[0] && !value[1])
-      fail($sformatf("STATUS %08h after BIST_START", value));
+    if (value[3:0] !== 4'b0001)
+      fail($sformatf("STATUS %08h right after an accepted BIST_START, expected BIST_BUSY alone", value));
     if (value[0]) begin
+      // a second start while BIST runs is refused
       spi_write1(ADDRESS_CONTROL, control_word(1'b0, 1'b1, 1'b1, 1'b1));
+      spi_read1(ADDRESS_STATUS, value);
+      if (value[3:0] !== (breaking("bist_refused") ? 4'b0001 : 4'b1001))
+        fail($sformatf("STATUS %08h after a second BIST_START while BIST runs, expected BIST_BUSY and BIST_REFUSED", value));
       spi_read(ADDRESS_TREE, 2, readback);
       if (readback[0] != 0 || readback[1] != 0)
         fail($sformatf("tree reads %08h %08h during BIST", readback[1], readback[0]));
@@ -2228,8 +2406,8 @@ module sdu_tb;
       spi_read1(ADDRESS_STATUS, value);
       polls++;
     end while (value[0] && polls < 400);
-    if (value[1:0] != 2'b10)
-      fail($sformatf("STATUS %08h after BIST", value));
+    if (value[1:0] != 2'b10 || value[3] != 1'b1)
+      fail($sformatf("STATUS %08h after BIST, expected BIST_DONE and BIST_REFUSED from the second start", value));
     if (value[2] != (wanted != 0))
       fail($sformatf("BIST_FAIL is %b with faults %08h planted", value[2], wanted));
     expect_register(ADDRESS_BIST_RESULT, wanted, 32'hffffffff, "BIST_RESULT");
@@ -2296,8 +2474,10 @@ module sdu_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     void'($value$plusargs("first_reset_ns=%f", first_reset_ns));
+    void'($value$plusargs("break=%s", broken_check));
     tree = new();
     receiver = new();
+    receiver.broken_geometry = breaking("malformed_geometry");
     scheduler = new();
     random = new(32'(seed) * 32'd2654435761 + 32'd12345);
     labeler = new(slots, tree);
