@@ -89,7 +89,12 @@ module sdu_line_rx (
   end
 
   assign pixel_in_reset = ~read_active;
-  assign read_reset_n = test_mode ? reset_n : read_active;
+  sdu_reset_mux u_read_reset_bypass (
+    .reset_n_functional (read_active),
+    .reset_n_test       (reset_n),
+    .select_test        (test_mode),
+    .reset_n_out        (read_reset_n)
+  );
 
   // Pixel-side resets
   logic pix_chip_reset_n;
@@ -119,7 +124,12 @@ module sdu_line_rx (
     end
   end
 
-  assign pix_reset_n = test_mode ? pix_chip_reset_n : pix_active;
+  sdu_reset_mux u_pix_reset_bypass (
+    .reset_n_functional (pix_active),
+    .reset_n_test       (pix_chip_reset_n),
+    .select_test        (test_mode),
+    .reset_n_out        (pix_reset_n)
+  );
 
   sdu_sync #(.WIDTH(1)) u_acknowledge_sync (
     .clock  (clock),

@@ -20,6 +20,11 @@ module sdu_reset_sync (
   end
 
   // In test mode the reset pin controls every flop directly
-  assign reset_n_out = test_mode ? reset_n_in : second_stage;
+  sdu_reset_mux u_bypass (
+    .reset_n_functional (second_stage),
+    .reset_n_test       (reset_n_in),
+    .select_test        (test_mode),
+    .reset_n_out        (reset_n_out)
+  );
 
 endmodule

@@ -1,0 +1,88 @@
+# Build of sdu_chip: synthesis, layout, equivalence and sign-off. The commands of each tool are in tools/.
+
+SLOTS ?= 8
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC := constraints/func.sdc constraints/functional.sdc constraints/board.sdc
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/sdu_chip.v
+SIGNOFF_CONFIG := signoff/sdu_chip.toml
+
+# Layout
+# The layout steps come from flow/flow.mk, which reads the netlist and the functional constraints
+# named here and leaves its databases in PNR_DIR.
+PNR_DIR ?= build/pnr
+NETLIST := $(SYNTH_NETLIST)
+FUNC_SDC := constraints/func.sdc
+PLACED_DEF ?= $(PNR_DIR)/place.def
+PLACED_NETLIST ?= $(PNR_DIR)/place.v
+LAST_NETLIST ?= $(SYNTH_NETLIST)
+CI_FLOW_TARGET ?= place
+FLOORPLAN_CHECK_TARGET ?= check-floorplan
+
+# The project's own checks that make signoff runs after the sign-off command; other includes add theirs
+SIGNOFF_CHECKS ?= $(FLOORPLAN_CHECK_TARGET)
+
+-include flow/flow.mk
+include tools/tools.mk
+
+.DEFAULT_GOAL := synth
+
+# Synthesis
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.rpt
+
+# Placeholders until the layout steps are in this checkout
+ifeq ($(wildcard flow/flow.mk),)
+floorplan place cts route gds $(FLOORPLAN_CHECK_TARGET):
+	@echo "$@: the layout steps (flow/flow.mk) are not in this checkout"
+	@exit 1
+endif
+
+# Constraints and taps of the placed design
+early:
+	@test -f $(PLACED_DEF) || { echo "early: no placed design $(PLACED_DEF)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# Constraints of the synthesized netlist, before layout
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/so_early
+
+# Full sign-off from a clean build, then the project's own checks
+signoff: gds
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	exit $$failed
+
+# Continuous integration
+# Each step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/so_function
+
+ci-flow:
+	$(MAKE) --no-print-directory $(CI_FLOW_TARGET)
+
+ci-equivalence:
+	@test -f $(PLACED_DEF) || { echo "ci-equivalence: no placed design $(PLACED_DEF)"; exit 1; }
+	$(MAKE) --no-print-directory equivalence LAST_NETLIST=$(PLACED_NETLIST) EQUIVALENCE_DIR=build/ci/equivalence
+
+ci-early:
+	@test -f $(PLACED_DEF) || { echo "ci-early: no placed design $(PLACED_DEF)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/ci/so_early
+
+ci-floorplan:
+	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK_TARGET)
+
+.PHONY: synth floorplan place cts route gds early early-synth signoff ci $(CI_STEPS)
