@@ -1,6 +1,6 @@
 # Build of sdu_chip: synthesis, layout, equivalence and sign-off. The commands of each tool are in tools/.
 
-SLOTS ?= 8
+SLOTS ?= 6
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC := constraints/func.sdc constraints/functional.sdc constraints/board.sdc

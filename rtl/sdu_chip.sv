@@ -1,6 +1,6 @@
 // Chip top: the pad ring around the core, 52 signal pads and 16 supply pads
 module sdu_chip #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 6
 ) (
   input  wire        pix_clk,
   input  wire        pix_valid,

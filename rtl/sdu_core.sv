@@ -1,7 +1,7 @@
 // Core of the sort decision chip: clocks and resets, the cycle counter, the pixel front end,
 // the decision units, the crop path to the east bus, the register port and the memory BIST.
 module sdu_core #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -330,15 +330,22 @@ module sdu_core #(
   );
 
   // Moments
-  logic               record_word_valid;
-  logic [1:0]         record_word_index;
-  logic [63:0]        record_channel0;
-  logic [63:0]        record_channel1;
+  logic               record_begin;
   logic [3:0]         record_slot;
   logic [23:0]        record_close_stamp;
   logic               record_doublet;
   logic               record_oversize;
   logic [6:0]         record_height;
+  logic               ring_full;
+  logic [3:0]         ring_tail;
+  logic               readback_request;
+  logic [3:0]         readback_index;
+  logic               readback_taken;
+  logic               record_word_valid;
+  logic [1:0]         record_word_index;
+  logic               record_word_readback;
+  logic [63:0]        record_channel0;
+  logic [63:0]        record_channel1;
 
   sdu_moments #(
     .SLOTS (SLOTS)
@@ -356,15 +363,22 @@ module sdu_core #(
     .emit_release_mask          (emit_release_mask),
     .emit_doublet_mask          (emit_doublet_mask),
     .emit_close_stamp           (emit_close_stamp),
-    .record_word_valid          (record_word_valid),
-    .record_word_index          (record_word_index),
-    .record_channel0            (record_channel0),
-    .record_channel1            (record_channel1),
+    .record_begin               (record_begin),
     .record_slot                (record_slot),
     .record_close_stamp         (record_close_stamp),
     .record_doublet             (record_doublet),
     .record_oversize            (record_oversize),
     .record_height              (record_height),
+    .ring_full                  (ring_full),
+    .ring_tail                  (ring_tail),
+    .readback_request           (readback_request),
+    .readback_index             (readback_index),
+    .readback_taken             (readback_taken),
+    .record_word_valid          (record_word_valid),
+    .record_word_index          (record_word_index),
+    .record_word_readback       (record_word_readback),
+    .record_channel0            (record_channel0),
+    .record_channel1            (record_channel1),
     .count_oversize             (count_oversize),
     .moment0_bist_enable        (bist_enable),
     .moment0_bist_memory_enable (moment0_memory_enable),
@@ -399,15 +413,22 @@ module sdu_core #(
   ) u_tree_engine (
     .clock                   (clk),
     .reset_n                 (reset_n),
-    .record_word_valid       (record_word_valid),
-    .record_word_index       (record_word_index),
-    .record_channel0         (record_channel0),
-    .record_channel1         (record_channel1),
+    .record_begin            (record_begin),
     .record_slot             (record_slot),
     .record_close_stamp      (record_close_stamp),
     .record_doublet          (record_doublet),
     .record_oversize         (record_oversize),
     .record_height           (record_height),
+    .ring_full               (ring_full),
+    .ring_tail               (ring_tail),
+    .readback_request        (readback_request),
+    .readback_index          (readback_index),
+    .readback_taken          (readback_taken),
+    .record_word_valid       (record_word_valid),
+    .record_word_index       (record_word_index),
+    .record_word_readback    (record_word_readback),
+    .record_channel0         (record_channel0),
+    .record_channel1         (record_channel1),
     .cycle_counter           (cycle_counter),
     .bist_active             (bist_busy),
     .tree_request            (tree_request),

@@ -1,7 +1,8 @@
 // Feature formation for one closure record in twelve cycles. Each channel has its own multiplier, which forms
 // Cxx, Cyy and Cxy from six products in cycles 0 to 5, while that channel's converter takes the plain moments.
-// Three converters turn the 24 values into the float form on a fixed schedule, and the last feature is written
-// at the end of cycle 11. The record must stay at the queue head until the end of cycle 5.
+// Area and height are written as they are, and the other 22 features take the two converters' 22 places in
+// cycles 0 to 10, so the last feature is written at the end of cycle 11. The record must stay in the buffer
+// until the end of cycle 5.
 module sdu_feature_unit (
   input  logic          clock,
   input  logic          reset_n,
@@ -46,9 +47,7 @@ module sdu_feature_unit (
   logic [21:0] intensity_difference;
 
   logic [53:0] convert_input [2];
-  logic [21:0] small_input;
   logic [23:0] convert_code [2];
-  logic [23:0] small_code;
   logic        convert_valid;
   logic [3:0]  convert_phase;
 
@@ -156,20 +155,18 @@ module sdu_feature_unit (
   end
 
   // Converter inputs by cycle
+  // Cxx, Cyy and Cxy stand at the multiplier outputs in cycles 5, 7 and 9 alone, and Cxx is held for cycle 6.
   always_comb begin
     convert_input[0] = {28'd0, mx_0};
     convert_input[1] = {28'd0, mx_1};
-    small_input = {2'b00, m0_0};
     case (phase)
       4'd1: begin
         convert_input[0] = {28'd0, my_0};
         convert_input[1] = {28'd0, my_1};
-        small_input = {2'b00, m0_1};
       end
       4'd2: begin
         convert_input[0] = {22'd0, mxx_0};
         convert_input[1] = {22'd0, mxx_1};
-        small_input = intensity_difference;
       end
       4'd3: begin
         convert_input[0] = {22'd0, mxy_0};
@@ -179,7 +176,15 @@ module sdu_feature_unit (
         convert_input[0] = {22'd0, myy_0};
         convert_input[1] = {22'd0, myy_1};
       end
-      4'd5, 4'd7, 4'd9: begin
+      4'd5: begin
+        convert_input[0] = {34'd0, m0_0};
+        convert_input[1] = {34'd0, m0_1};
+      end
+      4'd6: begin
+        convert_input[0] = cxx_hold[0];
+        convert_input[1] = cxx_hold[1];
+      end
+      4'd7, 4'd9: begin
         convert_input[0] = product_result[0];
         convert_input[1] = product_result[1];
       end
@@ -189,6 +194,7 @@ module sdu_feature_unit (
       end
       4'd10: begin
         convert_input[0] = shape_difference;
+        convert_input[1] = {{32{intensity_difference[21]}}, intensity_difference};
       end
       default: begin
       end
@@ -206,14 +212,6 @@ module sdu_feature_unit (
       );
     end
   endgenerate
-
-  sdu_float24 #(
-    .WIDTH (22)
-  ) u_small_converter (
-    .clock (clock),
-    .value (small_input),
-    .code  (small_code)
-  );
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -236,17 +234,14 @@ module sdu_feature_unit (
         4'd0: begin
           feature[1] <= convert_code[0];
           feature[11] <= convert_code[1];
-          feature[0] <= small_code;
         end
         4'd1: begin
           feature[2] <= convert_code[0];
           feature[12] <= convert_code[1];
-          feature[10] <= small_code;
         end
         4'd2: begin
           feature[3] <= convert_code[0];
           feature[13] <= convert_code[1];
-          feature[22] <= small_code;
         end
         4'd3: begin
           feature[4] <= convert_code[0];
@@ -257,6 +252,10 @@ module sdu_feature_unit (
           feature[15] <= convert_code[1];
         end
         4'd5: begin
+          feature[0] <= convert_code[0];
+          feature[10] <= convert_code[1];
+        end
+        4'd6: begin
           feature[6] <= convert_code[0];
           feature[16] <= convert_code[1];
         end
@@ -274,6 +273,7 @@ module sdu_feature_unit (
         end
         4'd10: begin
           feature[23] <= convert_code[0];
+          feature[22] <= convert_code[1];
         end
         default: begin
         end

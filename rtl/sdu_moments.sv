@@ -1,7 +1,9 @@
 // Moment accumulators. Each emitted pixel adds to its slot's line sums, and at each line end the sums move to a
 // second bank while the next line accumulates. A fold sequencer then adds every open slot's line into its record
-// in the two 64x64 SRAMs, one per channel, six accesses a slot, closing slots first. A closing slot's new record
-// words also go straight to the tree engine as they are written. An object's 65th line is not added.
+// in the two 64x64 SRAMs, one per channel, six accesses a slot, closing slots first. A closing fold writes its
+// finished words into an entry of the closed-record ring instead, so the slot's own words are free at once, and
+// the words also go to the tree engine as they are written; the sequencer reads queued records back from the ring
+// when the engine asks. An object's 65th line is not added.
 module sdu_moments #(
   parameter int SLOTS = 8
 ) (
@@ -20,15 +22,22 @@ module sdu_moments #(
   input  logic [SLOTS-1:0]   emit_doublet_mask,
   input  logic [23:0]        emit_close_stamp,
 
-  output logic               record_word_valid,
-  output logic [1:0]         record_word_index,
-  output logic [63:0]        record_channel0,
-  output logic [63:0]        record_channel1,
+  output logic               record_begin,
   output logic [3:0]         record_slot,
   output logic [23:0]        record_close_stamp,
   output logic               record_doublet,
   output logic               record_oversize,
   output logic [6:0]         record_height,
+  input  logic               ring_full,
+  input  logic [3:0]         ring_tail,
+  input  logic               readback_request,
+  input  logic [3:0]         readback_index,
+  output logic               readback_taken,
+  output logic               record_word_valid,
+  output logic [1:0]         record_word_index,
+  output logic               record_word_readback,
+  output logic [63:0]        record_channel0,
+  output logic [63:0]        record_channel1,
 
   output logic               count_oversize,
 
@@ -50,6 +59,7 @@ module sdu_moments #(
 
   localparam logic [6:0] LAST_LINE = 7'd64;
   localparam int         INDEX_BITS = $clog2(SLOTS);
+  localparam int         COUNT_BITS = $clog2(SLOTS + 1);
 
   // Pixel stage
   logic               pixel_valid;
@@ -64,7 +74,6 @@ module sdu_moments #(
   logic [SLOTS-1:0]   close_mask;
   logic [SLOTS-1:0]   release_mask;
   logic [SLOTS-1:0]   doublet_mask;
-  logic [23:0]        line_stamp_input;
 
   // Line sums, accumulating and folding banks
   logic [13:0]        sum_i [SLOTS][2];
@@ -87,7 +96,7 @@ module sdu_moments #(
   logic [SLOTS-1:0]   oversize;
   logic [23:0]        line_stamp;
 
-  // Fold sequencer
+  // Sequencer
   logic [SLOTS-1:0]   pending;
   logic [SLOTS-1:0]   closing;
   logic [SLOTS-1:0]   pending_now;
@@ -96,31 +105,42 @@ module sdu_moments #(
   logic [SLOTS-1:0]   choice;
   logic [3:0]         choice_slot;
   logic [INDEX_BITS-1:0] choice_index;
-  logic               issue;
-  logic               folding;
+  logic [COUNT_BITS-1:0] pending_count;
+  logic [6:0]         elapsed;
+  logic [6:0]         elapsed_now;
+  logic [7:0]         fold_cycles;
+  logic               readback_fits;
+  logic               free;
+  logic               issue_fold;
+  logic               issue_readback;
+  logic               busy;
+  logic               reading_back;
   logic [2:0]         step;
+  logic               storing;
   logic [3:0]         fold_slot;
   logic [INDEX_BITS-1:0] fold_index;
   logic               fold_close;
-  logic               fold_first;
   logic               fold_skip;
+  logic               fold_store;
   logic               fold_doublet;
   logic               fold_oversize;
   logic [6:0]         fold_height;
   logic [5:0]         fold_y;
-  logic [1:0]         next_word;
+  logic [11:0]        fold_yy;
+
+  // Access tags, one stage per cycle from the SRAM read to the new word
+  logic               tag_record [3];
+  logic               tag_readback [3];
+  logic [1:0]         tag_word [3];
+  logic               tag_first [3];
 
   // Fold datapath
   logic [13:0]        operand_i [2];
   logic [18:0]        operand_xi [2];
   logic [24:0]        operand_xxi [2];
   logic [6:0]         operand_count;
-  logic [19:0]        y_i [2];
-  logic [24:0]        y_xi [2];
-  logic [25:0]        yy_i [2];
+  logic [63:0]        addend [2];
   logic [63:0]        read_word [2];
-  logic [63:0]        old_word [2];
-  logic [63:0]        new_word [2];
   logic [63:0]        write_word [2];
   logic [63:0]        sram_read_data [2];
   logic               sram_enable;
@@ -150,6 +170,20 @@ module sdu_moments #(
     return result;
   endfunction
 
+  function automatic logic [COUNT_BITS-1:0] ones(input logic [SLOTS-1:0] mask);
+    logic [COUNT_BITS-1:0] result;
+    result = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      result = result + COUNT_BITS'(mask[s]);
+    end
+    return result;
+  endfunction
+
+  // First of the three words of a record, open (slot) or closed (ring entry)
+  function automatic logic [4:0] base_word(input logic [3:0] index);
+    return 5'({index, 1'b0}) + 5'(index);
+  endfunction
+
   // Pixel products
   assign x_squared = emit_x * emit_x;
 
@@ -176,7 +210,6 @@ module sdu_moments #(
     close_mask <= emit_close_mask;
     release_mask <= emit_release_mask;
     doublet_mask <= emit_doublet_mask;
-    line_stamp_input <= emit_close_stamp;
   end
 
   // Line sums through one shared adder
@@ -250,7 +283,28 @@ module sdu_moments #(
   assign choice = (|closing_now) ? lowest_bit(closing_now) : lowest_bit(pending_now);
   assign choice_slot = slot_number(choice);
   assign choice_index = choice_slot[INDEX_BITS-1:0];
-  assign issue = (|pending_now) && (!folding || (step == 3'd5));
+
+  // Readback slot
+  // A line's folds must all start before the next line end replaces the line sums, and line ends come at least
+  // 64 cycles apart. A waiting readback (three cycles) goes once the line's closing folds have started, ahead of
+  // the other folds while they still fit: a readback at cycle t after the line end puts the last of P folds at
+  // t + 6P - 3, which must be 63 or less. With no fold left it goes at once, so no readback waits longer than a
+  // line. Whatever runs across a line end ends within 5 cycles of it, and 6 * SLOTS is at most 60.
+  assign elapsed_now = line_end ? 7'd0 : elapsed;
+  assign pending_count = ones(pending_now);
+  assign fold_cycles = 8'(elapsed_now) + 8'(pending_count) * 8'd6;
+  assign readback_fits = (pending_now == '0) || (fold_cycles <= 8'd66);
+  assign free = !busy || (step == (reading_back ? 3'd2 : 3'd5));
+  assign issue_readback = free && readback_request && !(|closing_now) && readback_fits;
+  assign issue_fold = free && !issue_readback && (|pending_now);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      elapsed <= 7'd0;
+    end else if (elapsed_now != 7'd127) begin
+      elapsed <= elapsed_now + 7'd1;
+    end
+  end
 
   // Slot state
   always_ff @(posedge clock or negedge reset_n) begin
@@ -260,21 +314,19 @@ module sdu_moments #(
       oversize <= '0;
       pending <= '0;
       closing <= '0;
-      line_stamp <= 24'd0;
       count_oversize <= 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         line_index[s] <= 7'd0;
       end
     end else begin
       count_oversize <= 1'b0;
-      pending <= issue ? (pending_now & ~choice) : pending_now;
-      closing <= issue ? (closing_now & ~choice) : closing_now;
+      pending <= issue_fold ? (pending_now & ~choice) : pending_now;
+      closing <= issue_fold ? (closing_now & ~choice) : closing_now;
       doublet <= doublet_now;
       if (line_end) begin
         active <= active & ~close_mask & ~release_mask;
-        line_stamp <= line_stamp_input;
       end
-      if (issue) begin
+      if (issue_fold) begin
         line_index[choice_index] <= (line_index[choice_index] == LAST_LINE) ? LAST_LINE : line_index[choice_index] + 7'd1;
         if (line_index[choice_index] == LAST_LINE) begin
           oversize[choice_index] <= 1'b1;
@@ -294,59 +346,121 @@ module sdu_moments #(
     end
   end
 
-  // Fold steps: three reads, then three writes of the new words
+  // A line's closing folds all pass its stamp on within 62 cycles of its end, before the next stamp loads
+  always_ff @(posedge clock) begin
+    if (emit_line_end) begin
+      line_stamp <= emit_close_stamp;
+    end
+  end
+
+  // Sequence steps
+  // A fold reads its three words, then writes the new ones, to the slot or, when closing, to the ring entry at
+  // the queue tail; a full queue stores nothing. A readback reads a ring entry's three words.
+  assign storing = (fold_close && (step == 3'd2)) ? !ring_full : fold_store;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      folding <= 1'b0;
+      busy <= 1'b0;
+      reading_back <= 1'b0;
       step <= 3'd0;
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
-      record_word_valid <= 1'b0;
+      readback_taken <= 1'b0;
+      record_begin <= 1'b0;
     end else begin
-      record_word_valid <= folding && fold_close && (step >= 3'd2) && (step <= 3'd4);
-      if (issue) begin
-        folding <= 1'b1;
+      readback_taken <= issue_readback;
+      record_begin <= busy && !reading_back && fold_close && (step == 3'd1);
+      if (issue_fold || issue_readback) begin
+        busy <= 1'b1;
+        reading_back <= issue_readback;
         step <= 3'd0;
         sram_enable <= 1'b1;
         sram_write <= 1'b0;
-      end else if (folding) begin
+      end else if (busy) begin
         step <= step + 3'd1;
-        folding <= (step != 3'd5);
-        sram_enable <= (step <= 3'd1) || ((step <= 3'd4) && !fold_skip);
-        sram_write <= (step >= 3'd2) && (step <= 3'd4) && !fold_skip;
+        busy <= 1'b0;
+        sram_enable <= 1'b0;
+        sram_write <= 1'b0;
+        if (reading_back) begin
+          busy <= (step != 3'd2);
+          sram_enable <= (step <= 3'd1);
+        end else begin
+          busy <= (step != 3'd5);
+          sram_enable <= (step <= 3'd1) || ((step <= 3'd4) && storing);
+          sram_write <= (step >= 3'd2) && (step <= 3'd4) && storing;
+        end
       end
     end
   end
 
-  // Word order: read 0, 1, 2, then write 0, 1, 2
-  always_comb begin
-    case (step)
-      3'd0, 3'd3: next_word = 2'd1;
-      3'd1, 3'd4: next_word = 2'd2;
-      default: next_word = 2'd0;
-    endcase
-  end
-
   always_ff @(posedge clock) begin
-    if (issue) begin
+    if (issue_fold) begin
       fold_slot <= choice_slot;
       fold_index <= choice_index;
       fold_close <= |(choice & closing_now);
-      fold_first <= (line_index[choice_index] == 7'd0);
       fold_skip <= (line_index[choice_index] == LAST_LINE);
+      fold_store <= (line_index[choice_index] != LAST_LINE);
       fold_y <= line_index[choice_index][5:0];
       fold_height <= (line_index[choice_index] == LAST_LINE) ? LAST_LINE : line_index[choice_index] + 7'd1;
       fold_doublet <= |(choice & doublet_now);
       fold_oversize <= |(choice & oversize) || (line_index[choice_index] == LAST_LINE);
-      sram_address <= {choice_slot, 2'd0};
-    end else if (folding) begin
-      sram_address <= {fold_slot, next_word};
+    end else if (busy && !reading_back && (step == 3'd2)) begin
+      fold_store <= storing;
     end
   end
 
-  // Fold operands and their products with y
+  // Word addresses: open records from word 0, the closed-record ring from word 32
   always_ff @(posedge clock) begin
-    if (folding && (step == 3'd0)) begin
+    if (issue_readback) begin
+      sram_address <= {1'b1, base_word(readback_index)};
+    end else if (issue_fold) begin
+      sram_address <= {1'b0, base_word(choice_slot)};
+    end else if (busy && !reading_back && (step == 3'd2)) begin
+      sram_address <= fold_close ? {1'b1, base_word(ring_tail)} : {1'b0, base_word(fold_slot)};
+    end else if (busy) begin
+      sram_address <= sram_address + 6'd1;
+    end
+  end
+
+  // Tags of the reads
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int k = 0; k < 3; k++) begin
+        tag_record[k] <= 1'b0;
+      end
+      record_word_valid <= 1'b0;
+    end else begin
+      if (issue_fold || issue_readback) begin
+        tag_record[0] <= issue_readback || (|(choice & closing_now));
+      end else if (!busy || (step >= 3'd2)) begin
+        tag_record[0] <= 1'b0;
+      end
+      tag_record[1] <= tag_record[0];
+      tag_record[2] <= tag_record[1];
+      record_word_valid <= tag_record[2];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (issue_fold || issue_readback) begin
+      tag_word[0] <= 2'd0;
+      tag_readback[0] <= issue_readback;
+      tag_first[0] <= issue_fold && (line_index[choice_index] == 7'd0);
+    end else begin
+      tag_word[0] <= tag_word[0] + 2'd1;
+    end
+    for (int k = 1; k < 3; k++) begin
+      tag_word[k] <= tag_word[k-1];
+      tag_readback[k] <= tag_readback[k-1];
+      tag_first[k] <= tag_first[k-1];
+    end
+    record_word_index <= tag_word[2];
+    record_word_readback <= tag_readback[2];
+  end
+
+  // Fold operands
+  always_ff @(posedge clock) begin
+    if (busy && !reading_back && (step == 3'd0)) begin
       operand_count <= line_count[fold_index];
       for (int c = 0; c < 2; c++) begin
         operand_i[c] <= line_i[fold_index][c];
@@ -354,44 +468,34 @@ module sdu_moments #(
         operand_xxi[c] <= line_xxi[fold_index][c];
       end
     end
+    fold_yy <= fold_y * fold_y;
     for (int c = 0; c < 2; c++) begin
-      y_i[c] <= fold_y * operand_i[c];
-      y_xi[c] <= fold_y * operand_xi[c];
-      yy_i[c] <= fold_y * y_i[c];
       read_word[c] <= sram_read_data[c];
     end
   end
 
-  // New words, with nothing added on a skipped line
-  always_comb begin
+  // Addend of each word with its products of y, registered beside the SRAM ahead of its add, zero for readbacks
+  // and skipped lines
+  always_ff @(posedge clock) begin
     for (int c = 0; c < 2; c++) begin
-      old_word[c] = fold_first ? 64'd0 : read_word[c];
-      new_word[c] = old_word[c];
-      if (!fold_skip) begin
+      addend[c] <= 64'd0;
+      if (busy && !reading_back && !fold_skip) begin
         case (step)
-          3'd2: begin
-            new_word[c][19:0] = old_word[c][19:0] + 20'(operand_i[c]);
-            new_word[c][45:20] = old_word[c][45:20] + 26'(operand_xi[c]);
-            new_word[c][58:46] = old_word[c][58:46] + ((c == 0) ? 13'(operand_count) : 13'd0);
-          end
-          3'd3: begin
-            new_word[c][25:0] = old_word[c][25:0] + 26'(y_i[c]);
-            new_word[c][57:26] = old_word[c][57:26] + 32'(operand_xxi[c]);
-          end
-          default: begin
-            new_word[c][31:0] = old_word[c][31:0] + 32'(y_xi[c]);
-            new_word[c][63:32] = old_word[c][63:32] + 32'(yy_i[c]);
-          end
+          3'd1: addend[c] <= {5'd0, (c == 0) ? 13'(operand_count) : 13'd0, 26'(operand_xi[c]), 20'(operand_i[c])};
+          3'd2: addend[c] <= {6'd0, 32'(operand_xxi[c]), 26'(fold_y * operand_i[c])};
+          3'd3: addend[c] <= {32'(fold_yy * operand_i[c]), 32'(fold_y * operand_xi[c])};
+          default: addend[c] <= 64'd0;
         endcase
       end
     end
   end
 
+  // New words
+  // Every field's total fits its width, so one carry chain over the word adds all fields at once.
   always_ff @(posedge clock) begin
     for (int c = 0; c < 2; c++) begin
-      write_word[c] <= new_word[c];
+      write_word[c] <= (tag_first[2] ? 64'd0 : read_word[c]) + addend[c];
     end
-    record_word_index <= (step == 3'd2) ? 2'd0 : ((step == 3'd3) ? 2'd1 : 2'd2);
   end
 
   // Record words and their slot's state, for the tree engine

@@ -71,6 +71,10 @@ module sdu_scheduler #(
   logic        fire_doublet;
   logic [23:0] fire_time;
   logic [23:0] pulse_cycles;
+  logic [3:0]  periods_held;
+  logic [19:0] period_held;
+  logic [23:0] pulse_low_sum;
+  logic [23:0] pulse_high_sum;
   logic [3:0]  pulse_periods;
   logic [23:0] remaining [4];
 
@@ -189,13 +193,23 @@ module sdu_scheduler #(
   end
 
   // Pulse length in cycles
+  // The product changes only when the register or the measured period does, so it is formed over three
+  // cycles: operands, two partial sums, then their sum.
   assign pulse_periods = (pulse_width == 4'd0) ? 4'd1 : pulse_width;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      periods_held <= 4'd1;
+      period_held <= DEFAULT_PERIOD;
+      pulse_low_sum <= 24'(DEFAULT_PERIOD);
+      pulse_high_sum <= 24'd0;
       pulse_cycles <= 24'(DEFAULT_PERIOD);
     end else begin
-      pulse_cycles <= pulse_periods * drop_period;
+      periods_held <= pulse_periods;
+      period_held <= drop_period;
+      pulse_low_sum <= (periods_held[0] ? 24'(period_held) : 24'd0) + (periods_held[1] ? 24'(period_held) << 1 : 24'd0);
+      pulse_high_sum <= (periods_held[2] ? 24'(period_held) << 2 : 24'd0) + (periods_held[3] ? 24'(period_held) << 3 : 24'd0);
+      pulse_cycles <= pulse_low_sum + pulse_high_sum;
     end
   end
 

@@ -1,4 +1,4 @@
-// Tree engine. Closure records queue in arrival order, the feature unit turns the head record into 24 features,
+// Tree engine. Closures queue in arrival order, the feature unit turns the buffered record into 24 features,
 // and the walk classifies them with the threshold tree in the 256x48 SRAM, two cycles a level: the SRAM read into
 // the node register, then feature select, compare and child mux straight into the SRAM address. The next
 // record's features are formed during the current walk and copied in as the next walk reads the root. Tree
@@ -9,15 +9,22 @@ module sdu_tree_engine #(
   input  logic        clock,
   input  logic        reset_n,
 
-  input  logic        record_word_valid,
-  input  logic [1:0]  record_word_index,
-  input  logic [63:0] record_channel0,
-  input  logic [63:0] record_channel1,
+  input  logic        record_begin,
   input  logic [3:0]  record_slot,
   input  logic [23:0] record_close_stamp,
   input  logic        record_doublet,
   input  logic        record_oversize,
   input  logic [6:0]  record_height,
+  output logic        ring_full,
+  output logic [3:0]  ring_tail,
+  output logic        readback_request,
+  output logic [3:0]  readback_index,
+  input  logic        readback_taken,
+  input  logic        record_word_valid,
+  input  logic [1:0]  record_word_index,
+  input  logic        record_word_readback,
+  input  logic [63:0] record_channel0,
+  input  logic [63:0] record_channel1,
 
   input  logic [23:0] cycle_counter,
   input  logic        bist_active,
@@ -62,7 +69,8 @@ module sdu_tree_engine #(
     ACCESS_WAIT
   } state_t;
 
-  // Queue head
+  // Record buffer
+  logic        holding;
   logic        head_valid;
   logic [19:0] head_m0_0;
   logic [25:0] head_mx_0;
@@ -95,8 +103,6 @@ module sdu_tree_engine #(
   logic [23:0]  next_close_stamp;
   logic         next_doublet;
   logic         next_oversize;
-  logic [12:0]  next_area;
-  logic [6:0]   next_height;
 
   // Walk
   state_t      state;
@@ -111,8 +117,6 @@ module sdu_tree_engine #(
   logic [23:0] current_close_stamp;
   logic        current_doublet;
   logic        current_oversize;
-  logic [12:0] current_area;
-  logic [6:0]  current_height;
   logic        copy_features;
   logic        ready_soon;
   logic        ready_now;
@@ -128,10 +132,7 @@ module sdu_tree_engine #(
   logic        sram_enable;
   logic        sram_write;
   logic [7:0]  sram_address;
-  logic [47:0] sram_write_data;
   logic [47:0] sram_read_data;
-  logic [7:0]  access_address;
-  logic        access_read;
   logic        access_pending;
 
   sdu_closure_queue #(
@@ -139,17 +140,26 @@ module sdu_tree_engine #(
   ) u_queue (
     .clock              (clock),
     .reset_n            (reset_n),
-    .record_word_valid  (record_word_valid),
-    .record_word_index  (record_word_index),
-    .record_channel0    (record_channel0),
-    .record_channel1    (record_channel1),
-    .record_slot        (record_slot),
-    .record_close_stamp (record_close_stamp),
-    .record_doublet     (record_doublet),
-    .record_oversize    (record_oversize),
-    .record_height      (record_height),
-    .pop                (record_done),
-    .head_valid         (head_valid),
+    .record_begin         (record_begin),
+    .record_slot          (record_slot),
+    .record_close_stamp   (record_close_stamp),
+    .record_doublet       (record_doublet),
+    .record_oversize      (record_oversize),
+    .record_height        (record_height),
+    .ring_full            (ring_full),
+    .ring_tail            (ring_tail),
+    .readback_request     (readback_request),
+    .readback_index       (readback_index),
+    .readback_taken       (readback_taken),
+    .record_word_valid    (record_word_valid),
+    .record_word_index    (record_word_index),
+    .record_word_readback (record_word_readback),
+    .record_channel0      (record_channel0),
+    .record_channel1      (record_channel1),
+    .start                (job_start),
+    .release_record       (record_done),
+    .holding              (holding),
+    .head_valid           (head_valid),
     .head_m0_0          (head_m0_0),
     .head_mx_0          (head_mx_0),
     .head_my_0          (head_my_0),
@@ -204,8 +214,6 @@ module sdu_tree_engine #(
       next_close_stamp <= head_close_stamp;
       next_doublet <= head_doublet;
       next_oversize <= head_oversize;
-      next_area <= head_area;
-      next_height <= head_height;
     end
   end
 
@@ -234,8 +242,6 @@ module sdu_tree_engine #(
       current_close_stamp <= next_close_stamp;
       current_doublet <= next_doublet;
       current_oversize <= next_oversize;
-      current_area <= next_area;
-      current_height <= next_height;
     end
   end
 
@@ -249,10 +255,12 @@ module sdu_tree_engine #(
   assign start_next = ready_now && !access_pending && !bist_active;
 
   // Tree SRAM address, the one SRAM input not from a register
+  // An access takes its address and data straight from the register port's registers, which hold them until
+  // the access is done.
   always_comb begin
     case (state)
       COMPARE: sram_address = walk_end ? 8'd0 : child;
-      ACCESS: sram_address = access_address;
+      ACCESS: sram_address = tree_address;
       default: sram_address = 8'd0;
     endcase
   end
@@ -274,7 +282,6 @@ module sdu_tree_engine #(
       level <= 3'd0;
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
-      access_read <= 1'b0;
       tree_done <= 1'b0;
     end else begin
       tree_done <= 1'b0;
@@ -286,7 +293,6 @@ module sdu_tree_engine #(
             state <= ACCESS;
             sram_enable <= 1'b1;
             sram_write <= tree_write;
-            access_read <= !tree_write;
           end else if (ready_soon && !bist_active) begin
             state <= ROOT;
             sram_enable <= 1'b1;
@@ -326,20 +332,12 @@ module sdu_tree_engine #(
     end
   end
 
-  // Access registers
-  always_ff @(posedge clock) begin
-    if ((state == IDLE) && access_pending) begin
-      access_address <= tree_address;
-      sram_write_data <= tree_write_data;
-    end
-  end
-
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       tree_read_data <= 48'd0;
     end else if ((state == IDLE) && access_pending && bist_active) begin
       tree_read_data <= 48'd0;
-    end else if ((state == ACCESS_WAIT) && access_read) begin
+    end else if ((state == ACCESS_WAIT) && !tree_write) begin
       tree_read_data <= sram_read_data;
     end
   end
@@ -349,7 +347,7 @@ module sdu_tree_engine #(
     .enable             (sram_enable),
     .write              (sram_write),
     .address            (sram_address),
-    .write_data         (sram_write_data),
+    .write_data         (tree_write_data),
     .read_data          (sram_read_data),
     .bist_clock         (clock),
     .bist_enable        (tree_bist_enable),
@@ -375,19 +373,22 @@ module sdu_tree_engine #(
 
   always_ff @(posedge clock) begin
     if ((state == COMPARE) && walk_end) begin
-      decision_slot <= current_slot;
       decision_class <= (current_oversize || forced) ? 2'd3 : node_upper[1:0];
-      decision_doublet <= current_doublet;
       decision_depth <= forced;
-      decision_oversize <= current_oversize;
-      decision_close_stamp <= current_close_stamp;
       decision_stamp <= cycle_counter;
-      decision_area <= current_area;
-      decision_height <= current_height;
     end
   end
 
+  // The closure's state stays in the walk registers through the decision cycle, since the next walk copies its
+  // set in at the end of that cycle at the earliest. Area and height are features 20 and 21.
+  assign decision_slot = current_slot;
+  assign decision_doublet = current_doublet;
+  assign decision_oversize = current_oversize;
+  assign decision_close_stamp = current_close_stamp;
+  assign decision_area = current_feature[20][12:0];
+  assign decision_height = current_feature[21][6:0];
+
   assign count_decision = decision_valid;
-  assign tree_busy = (state == ROOT) || (state == LOAD) || (state == COMPARE) || job_busy || head_valid || next_full;
+  assign tree_busy = (state == ROOT) || (state == LOAD) || (state == COMPARE) || job_busy || holding || next_full;
 
 endmodule
