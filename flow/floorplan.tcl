@@ -23,8 +23,8 @@ set dbu [$block getDbUnitsPerMicron]
 # about 1.86 mm2 after placement, which needs 1.86 / 0.52 = 3.58 mm2 beside the SRAMs.
 # So the core takes 4.7 mm2, here 2,200 by 2,160 um. The SRAM column, 1,728 um tall with
 # its halos, stands at the south end, and the rows above it hold the register port.
-set core_width 2200.0
-set core_height 2160.0
+set core_width 1950.0
+set core_height 1950.0
 
 # Pad ring depth
 # Bond pads sit outside the pads, and the seal ring with its spacing takes 60 um at the

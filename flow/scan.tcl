@@ -94,6 +94,16 @@ proc serpentine_key {inst} {
   return [format "%06d %09d" $band [expr {$x + 100000000}]]
 }
 
+# Kind of a clock tree, by the cell that starts it
+proc tree_kind {root} {
+  foreach {pattern kind} {*u_pix_clock_mux* pix *u_spi_clock_mux* spi *u_east_divider* east u_pad_clk* core} {
+    if {[string match $pattern $root]} {
+      return $kind
+    }
+  }
+  error "clock tree $root is of no known kind"
+}
+
 # Order, cut, stitch
 # Flops are ordered by clock tree, the trees from west to east and each tree's flops in
 # serpentine order, and the list is cut into chains of equal length. A synchronizer's
@@ -151,20 +161,40 @@ proc stitch_scan_chains {} {
   }
 
   # One ordered list
-  set order {}
+  # A chain may pass only between clocks whose crossings the functional constraints bound, so
+  # the pixel and SPI trees each border the core tree, which is cut in two around the SPI tree,
+  # and the east tree, clk divided, comes last beside the core tree.
+  array set segments {pix {} core_first {} spi {} core_second {} east {}}
   foreach tree $trees {
+    set root [lindex $tree 0]
+    set kind [tree_kind $root]
     set keyed {}
-    foreach inst $tree_flops([lindex $tree 0]) {
+    foreach inst $tree_flops($root) {
       if {![info exists is_second($inst)]} {
         lappend keyed [list [serpentine_key $inst] $inst]
       }
     }
+    set listed {}
     foreach entry [lsort -index 0 $keyed] {
       set inst [lindex $entry 1]
-      lappend order $inst
+      set group [list $inst]
       if {[info exists second_stage($inst)]} {
-        lappend order $second_stage($inst)
+        lappend group $second_stage($inst)
       }
+      lappend listed $group
+    }
+    if {$kind eq "core"} {
+      set half [expr {[llength $listed] / 2}]
+      lappend segments(core_first) {*}[lrange $listed 0 [expr {$half - 1}]]
+      lappend segments(core_second) {*}[lrange $listed $half end]
+    } else {
+      lappend segments($kind) {*}$listed
+    }
+  }
+  set order {}
+  foreach kind {pix core_first spi core_second east} {
+    foreach group $segments($kind) {
+      lappend order {*}$group
     }
   }
 

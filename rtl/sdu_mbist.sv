@@ -58,13 +58,14 @@ module sdu_mbist #(
   logic        element_end;
   logic [2:0]  drain_count;
 
-  logic [2:0]  check;
-  logic [2:0]  expected;
-  logic [3:0]  check_memory [3];
+  logic [3:0]  check;
+  logic [3:0]  expected;
+  logic [3:0]  check_memory [4];
   logic [63:0] moment0_capture;
   logic [63:0] moment1_capture;
   logic [47:0] tree_capture;
   logic [63:0] observed;
+  logic [63:0] observed_held;
   logic        mismatch;
 
   // March C- elements: w0 up or down, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up or down
@@ -178,12 +179,14 @@ module sdu_mbist #(
       check_memory[0] <= '0;
       check_memory[1] <= '0;
       check_memory[2] <= '0;
+      check_memory[3] <= '0;
     end else begin
-      check <= {check[1:0], (state == RUN) & operation_read};
-      expected <= {expected[1:0], operation_value};
+      check <= {check[2:0], (state == RUN) & operation_read};
+      expected <= {expected[2:0], operation_value};
       check_memory[0] <= memory;
       check_memory[1] <= check_memory[0];
       check_memory[2] <= check_memory[1];
+      check_memory[3] <= check_memory[2];
     end
   end
 
@@ -205,7 +208,12 @@ module sdu_mbist #(
     endcase
   end
 
-  assign mismatch = check[2] & (observed != {64{expected[2]}});
+  // The selected word is registered before the compare, since the crop banks' read data cross the SRAM column
+  always_ff @(posedge clock) begin
+    observed_held <= observed;
+  end
+
+  assign mismatch = check[3] & (observed_held != {64{expected[3]}});
 
   // Result per SRAM
   always_ff @(posedge clock or negedge reset_n) begin
@@ -215,7 +223,7 @@ module sdu_mbist #(
       result <= '0;
     end else if (mismatch) begin
       for (int i = 0; i < MEMORIES; i++) begin
-        if (check_memory[2] == 4'(i)) begin
+        if (check_memory[3] == 4'(i)) begin
           result[i] <= 1'b1;
         end
       end
