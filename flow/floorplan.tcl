@@ -17,12 +17,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Core size
-# The core is sized for 52% of the area that the SRAMs and their halos leave. The SRAMs
-# with their 10 um halos take 1.11 mm2. The synthesized netlist has 1.74 mm2 of cells
-# once its flops are scan flops, and tie cells, repair and spare groups bring that to
-# about 1.86 mm2 after placement, which needs 1.86 / 0.52 = 3.58 mm2 beside the SRAMs.
-# So the core takes 4.7 mm2, here 2,200 by 2,160 um. The SRAM column, 1,728 um tall with
-# its halos, stands at the south end, and the rows above it hold the register port.
+# The core is sized for 52% of the area that the SRAMs and their halos leave. The nine SRAMs
+# of SLOTS = 6 with their 10 um halos take 0.89 mm2. The synthesized netlist has 1.22 mm2 of
+# cells, and scan flops, tie cells, repair and spare groups bring that to about 1.52 mm2 after
+# placement, which needs 1.52 / 0.52 = 2.92 mm2 beside the SRAMs. So the core takes 3.8 mm2,
+# here 1,950 by 1,950 um. The SRAM column, about 1,380 um tall with its channels, stands at
+# the south end, and the rows above it hold the register port.
 set core_width 1950.0
 set core_height 1950.0
 
