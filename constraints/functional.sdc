@@ -72,6 +72,13 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_clk]
 
+# Line count crossing
+# Every line stamp, and with it every sort pulse, counts from the cycle in which this count is first seen
+# in clk. Its path to the synchronizer is held to 1 ns so that the pulse error stays within one core cycle
+# at both corners, as the specification's derivation of the sort pulse error assumes.
+set_max_delay 1.0 -ignore_clock_latency -from [get_cells {u_core.u_line_rx.line_gray*}] \
+  -to [get_cells {u_core.u_line_rx.u_line_sync.first_stage*}]
+
 # Crossings between clk and spi_sclk
 # Requests cross as toggles into two-flop synchronizers. The held address and data wait in their registers
 # until the toggle that announces them is seen, and read data wait likewise for the synchronized
