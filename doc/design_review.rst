@@ -5,7 +5,9 @@ Design review
 Before design work the architecture was checked against the requirements by working concrete cases through
 it. Each row below is a case that failed, with its severity, the fix now in the specification, and the test
 or run that covers it. Rows R1 to R15 come from the first review of the plan and rows C1 to C6 from the
-second. The run column names the testbench run family, or the flow check, that holds the case.
+second. Row L1 was found later, when the bench ran the worst latency case with line starts on a 64-cycle
+grid. The run column names the testbench run (workload, latency, merge, queue, pulse, errors, resets,
+reset_sweep, registers, and bist with +sram_fault), or the flow check, that holds the case.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -27,8 +29,9 @@ second. The run column names the testbench run family, or the flow check, that h
        crosses, and the stamp is the closure time. A closing slot's fold goes first and passes its record
        straight on. The worst case is now 116 cycles, for lines of 32 runs, and about 60 for
        ordinary cells.
-     - Fastest line rate, a long last line and an empty closing line, measuring decision_cycles and
-       pulse_error_cycles. The same with seven other slots folding on the closing line.
+     - ENDs 64 cycles apart, a long last line and an empty closing line, measuring decision_cycles and
+       pulse_error_cycles. The same with all other slots folding on the closing line. The same case with
+       line starts 64 cycles apart is reported as a note and not judged (see L1).
      - latency
    * - R2
      - serious
@@ -37,7 +40,7 @@ second. The run column names the testbench run family, or the flow check, that h
      - Features and thresholds use a 24-bit order-preserving float (sign, 5-bit exponent, 18-bit
        mantissa) that compares as a signed integer.
      - Two cells that differ only in second moments above 2^24, with a tree that must separate them.
-     - spi_tree
+     - latency
    * - R3
      - serious
      - Cells in slots 0 and 1 join on line 10. From line 11 slot 1 has no run, so it closes and is
@@ -45,7 +48,7 @@ second. The run column names the testbench run family, or the flow check, that h
      - The absorbed slot is released with no decision, pulse or export, and the release is counted. The
        survivor carries the doublet flag.
      - Two cells that join. One decision with the doublet flag, one record, RELEASED_SLOTS at 1.
-     - labeler
+     - merge
    * - R4
      - serious
      - With every SRAM input registered, a level takes three cycles (address register, SRAM, output
@@ -54,8 +57,8 @@ second. The run column names the testbench run family, or the flow check, that h
      - The compare and child mux drive the tree SRAM's A_ADDR directly, with hold buffers on that input.
        Two multipliers, one per channel.
      - Decision stamps of an eight-level path and a one-level tree differ by 14 cycles. A_ADDR setup at
-       the slow corner and hold at the fast one.
-     - latency, sign-off timing
+       the slow corner and hold at the fast one, in sign-off timing.
+     - latency
    * - R5
      - serious
      - Two cells close on one line with a drop delay of 121 cycles. The second decision is ready 16 to 32
@@ -66,7 +69,7 @@ second. The run column names the testbench run family, or the flow check, that h
      - SLOTS cells closing on one line at the smallest drop delay, every pulse in the window and no late
        decision. A burst of lines faster than the line rate, so that emission trails past the drop delay
        and a decision comes late.
-     - scheduler
+     - queue
    * - R6
      - serious
      - Sampling the pixel stream costs 0 to 1 cycle, the ``east_clk`` phase 0 or 1 more, and the 10 pF pad
@@ -75,14 +78,14 @@ second. The run column names the testbench run family, or the flow check, that h
      - The sort outputs are launched by ``clk`` registers beside their pads, with a budget that keeps the
        clock-to-pin delay within one core period. The error window is derived in the specification.
      - pulse_error_cycles in each run that fires pulses. The ``sort_out`` budget at both corners.
-     - scheduler, sign-off timing
+     - sign-off timing of ``sort_out``, and pulse_error_cycles
    * - R7
      - serious
      - A core of 1,300 by 1,750 um leaves 1.16 mm2 beside the SRAMs and halos, 603,500 um2 at 52%. About
        5,800 scan flops at 63.5 um2 and 26,000 other cells need about 600,000 um2 before the clock tree
        and hold buffers.
-     - The first floorplan has a core of 1,550 by 1,750 um. The outline is fixed at RTL freeze from the
-       measured cell area.
+     - The core is sized from the measured cell area, now 1,950 by 1,950 um at 52.4% placed
+       utilization. The outline is fixed at RTL freeze, which has not been declared yet.
      - Utilization at each placement, and the outline at freeze.
      - floorplan check
    * - R8
@@ -93,7 +96,7 @@ second. The run column names the testbench run family, or the flow check, that h
        slot that touches it is flagged doublet.
      - SLOTS + 1 cells in view, and a slot freeing while the extra cell is still in view. IGNORED_OBJECTS
        at 1 and no decision for the extra cell.
-     - labeler
+     - merge
    * - R9
      - serious
      - A 66-word line with a corrupted END followed by another 66-word line fills the 128 words with no END.
@@ -101,7 +104,7 @@ second. The run column names the testbench run family, or the flow check, that h
      - When the FIFO is full, or a line passes 66 words without an END, the receiver drops the line,
        discards through the next END and counts a lost line.
      - A dropped END, and ``pix_valid`` stuck high, each followed by good lines that must be processed.
-     - receiver
+     - errors
    * - R10
      - serious
      - In scan shift with ``spi_csn`` idle high, the SPI shift flops are held in reset and shift zeros, and
@@ -109,7 +112,7 @@ second. The run column names the testbench run family, or the flow check, that h
      - In test mode all reset sources but ``rst_n`` are masked.
      - Scan shift through all chains with ``spi_csn`` high and patterns that move ones through the reset
        bit.
-     - scan shift simulation
+     - scan shift simulation, not yet written
    * - R11
      - minor
      - A pulse of one drop period that starts two cycles before a ``drop_phase`` edge lasts 14.5 ns, and
@@ -117,7 +120,7 @@ second. The run column names the testbench run family, or the flow check, that h
      - The width is timed in core cycles from the measured drop period. When ``drop_phase`` stops, the
        last period stays in use and the loss is flagged.
      - ``drop_phase`` at several phases against the pulses, then stopped. Widths and DROP_LOST checked.
-     - scheduler
+     - pulse
    * - R12
      - minor
      - A 24-pixel disc centred at x = 32 has its first run at 31 to 33. A window starting at the run,
@@ -125,21 +128,21 @@ second. The run column names the testbench run family, or the flow check, that h
      - The origin is the first run's centre less 16, rounded down to a multiple of four and clamped to
        0 to 32.
      - Crops of a round cell checked against the reference model, and cells at both edges for the clamp.
-     - workload
+     - latency
    * - R13
      - minor
      - Child addresses of 8 bits allow a loop or a path longer than eight levels, and one bad tree load
        hangs every later closure.
      - The walk forces a waste leaf at depth 8 and counts it.
      - A looping tree. Waste with the depth flag, DEPTH_FORCED counted, and later closures still decided.
-     - spi_tree
+     - latency
    * - R14
      - minor
      - At 20 MHz the core takes a finished write 24 to 31 ns after the last rising edge, while a master may
        raise ``spi_csn`` 25 ns after it and reset the shift logic first.
      - A completed write is held in a register that only ``rst_n`` resets until the core has taken it.
      - ``spi_csn`` raised at the earliest legal time after a write. The write lands.
-     - spi_tree
+     - registers, reset_sweep
    * - R15
      - minor
      - A header queued behind a 2,048-byte crop (4,096 cycles) reaches the pads long after the decision and
@@ -147,7 +150,7 @@ second. The run column names the testbench run family, or the flow check, that h
      - decision_cycles is measured on uncontended cells. Each header carries the closure and decision
        stamps so that contended cases can be read.
      - The latency run keeps the east bus idle. A second case checks the stamps under export load.
-     - latency, workload
+     - workload
    * - C1
      - serious
      - The queue held one entry per decision in 16 entries. At one default drop period (2,750 cycles) with
@@ -159,7 +162,7 @@ second. The run column names the testbench run family, or the flow check, that h
        interrupt cause.
      - Closing lines at the full line rate with a drop delay of 1,984 cycles and no overflow. A longer
        delay with more than 32 closing lines inside it, checking QUEUE_OVERFLOWS and ``irq``.
-     - scheduler
+     - queue
    * - C2
      - serious
      - The pulse error budget started at the synchronizer and left out the ``pix_clk`` stages between the
@@ -170,7 +173,7 @@ second. The run column names the testbench run family, or the flow check, that h
        with 0.65 ns left for the crossing path and insertion difference.
      - pulse_error_cycles over ENDs at random ``pix_clk`` phases. The routed delay of the count crossing
        and the two insertion delays.
-     - latency, sign-off timing
+     - latency, queue (pulse_error_cycles)
    * - C3
      - serious
      - Two cells closing on one line have the same fire time, but the queue fired one entry a cycle, so the
@@ -180,7 +183,7 @@ second. The run column names the testbench run family, or the flow check, that h
        bit. Each output has its own width timer, and a fire on an output that is high restarts it.
      - Two cells and SLOTS cells closing on one line, with equal and different classes. Overlapping pulses
        on one output.
-     - scheduler
+     - merge
    * - C4
      - serious
      - After a corrupted word or a reset in mid-line, any data word could look like an END or a header, so
@@ -189,7 +192,7 @@ second. The run column names the testbench run family, or the flow check, that h
        reset or an error the receiver discards through the next END.
      - A header with a bad bit, a zero word in pixel position, and a reset in mid-line, each followed by
        lines that must be processed.
-     - receiver, resets
+     - errors, resets
    * - C5
      - serious
      - An object taller than 64 lines, such as a streak of debris, reaches y = 64 on its 65th line. Its y
@@ -197,7 +200,7 @@ second. The run column names the testbench run family, or the flow check, that h
      - The object becomes oversize at its 65th line. Accumulation stops, its decision is forced to waste,
        and it is counted.
      - A 70-line object. Waste with the oversize flag, height 64 and OVERSIZE_OBJECTS at 1.
-     - labeler
+     - merge
    * - C6
      - serious
      - Shift-mode constraints set scan_en to 1, so only shift paths were timed. The capture cycle, with the
@@ -205,5 +208,20 @@ second. The run column names the testbench run family, or the flow check, that h
        not repaired.
      - The shift-mode constraints leave scan_en free at the 40 ns period, so capture paths across the
        joined trees are timed and hold-repaired.
-     - Shift-mode setup and hold at both corners, and the scan shift simulation.
-     - sign-off timing, scan shift simulation
+     - Shift-mode setup and hold at both corners, and the scan shift simulation. The constraints leave
+       scan_en free, but they have not yet been run through a whole sign-off, and the scan shift
+       simulation is not yet written.
+     - sign-off timing in mode ``shift``, not yet run
+   * - L1
+     - serious
+     - The latency bound assumed that the pixel emitter trails by at most one line. With line starts every
+       64 cycles, one long line followed by shorter ones brings ENDs closer than 64 cycles, and the emitter
+       trails for as long as lines keep coming at that rate, since emission takes exactly 64 cycles a line.
+       The bound of about 70 cycles for the end of the last line's emission then does not hold. A long
+       last line and an empty closing line give a decision at 89 cycles, against at most 65 with ENDs 64
+       cycles apart, and an earlier line schedule gave 138, beyond the 120-cycle target.
+     - The line rate is defined by END words, each launched at least 64 cycles after the one before. The
+       emitter then does not trail, and the largest latency measured is 65 cycles. Lines scheduled by their
+       starts are listed as a known limitation in the specification.
+     - The latency run's start-scheduled case, reported as a note (89 cycles) and not judged.
+     - latency

@@ -2,10 +2,10 @@
 Integration notes
 =================
 
-Newhavenor-SDU is a 68-pad die in IHP SG13G2, about 2.03 by 2.23 mm in its first floorplan, with a 1.2 V
-core and 3.3 V I/O. These notes give what the board and the chip integrator need. Port behaviour and
-registers are in the interface document, and pad sides and order in the specification, section Pads and
-port budgets.
+Newhavenor-SDU is a 68-pad die in IHP SG13G2, 2,681 by 2,681 um in the current floorplan, with a 1.2 V
+core and 3.3 V I/O. The outline is fixed at RTL freeze, which has not been declared yet. These notes give
+what the board and the chip integrator need. Port behaviour and registers are in the interface document,
+and pad sides and order in the specification, section Pads and port budgets.
 
 
 Supplies and pads
@@ -97,13 +97,14 @@ Reset sequence
 #. Release ``rst_n`` with ``spi_csn`` still high.
 
 After reset, sorting is off (SORT_ENABLE = 0), crops are on (EXPORT_ENABLE = 1), and the pixel path runs.
-The receiver discards the first line after reset.
+The receiver discards the first line after reset. The tree keeps its contents through ``rst_n``, so a tree
+loaded before a reset is still in use after it.
 
 
 SPI bring-up
 ============
 
-#. Read ID at 0x0000. It reads 0x5344_0100 + SLOTS, which is 0x5344_0108 for eight slots.
+#. Read ID at 0x0000. It reads 0x5344_0100 + SLOTS, which is 0x5344_0106 for six slots.
 #. Write a pattern to bits 6:0 of IRQ_ENABLE (0x0004), read it back, and write 0.
 #. Read DROP_DELAY (0x0005). It reads the smallest drop delay, 32 x SLOTS + 64 cycles.
 #. Read DROP_PERIOD (0x0007). It reads 2,750 until ``drop_phase`` has given two edges, and then the
@@ -120,7 +121,7 @@ BIST overwrites all SRAMs, the tree included, so it runs before the tree is load
 #. Poll STATUS until TREE_BUSY = 0.
 #. Write CONTROL with BIST_START = 1 and PIXEL_RESET still 1. The start is refused while the tree engine
    is busy.
-#. Check STATUS.BIST_REFUSED = 0, then poll until BIST_DONE = 1 (about 180 us at eight slots), or enable
+#. Check STATUS.BIST_REFUSED = 0, then poll until BIST_DONE = 1 (about 140 us at six slots), or enable
    IRQ_STATUS.BIST_DONE and wait for ``irq``.
 #. Read BIST_RESULT. Zero means all SRAMs passed. Bits 0 and 1 are the moment SRAMs, bit 2 the tree SRAM
    and bits 3 and up the crop banks.

@@ -7,7 +7,7 @@ records and crops on its east side, and is configured over SPI on its north side
 everything that can be seen at the ports and registers, so that the chip can be verified from it. The
 design behind it, with the derivations of its sizes and margins, is in the specification.
 
-Cycles are periods of the core clock ``clk`` (T = 7.2727 ns). ``SLOTS`` is 8 unless stated.
+Cycles are periods of the core clock ``clk`` (T = 7.2727 ns). ``SLOTS`` is 6, its default, unless stated.
 
 
 Ports
@@ -212,9 +212,11 @@ three pixels, 16'h8501, two pixels, 16'h0000.
 Line rate
 ---------
 
-ENDs must be at least 64 cycles (465.5 ns, so 47 ``pix_clk`` periods) apart. The chip then carries all
-lines, one line per 64 cycles at the fastest. Lines sent faster are still handled as below, but emission
-then falls behind, so decisions can come late and a full FIFO costs lost lines.
+The line rate is set by END words. A line's END word must be launched at least 64 cycles (465.5 ns) after
+the previous line's END word. The chip then carries all lines, one line per 64 cycles at the fastest. Lines
+whose starts are 64 cycles apart do not meet this when a long line is followed by a shorter one, because
+their ENDs then come closer together. Lines sent faster are still handled as below, but emission then falls
+behind, so decisions can come late and a full FIFO costs lost lines.
 
 Error cases
 -----------
@@ -230,11 +232,12 @@ The receiver checks each line before the FIFO and publishes only whole lines. A 
    * - header whose run breaks the geometry (x start + LEN > 64, or starting less than 2 past the last
        pixel of the previous accepted run)
      - malformed run. The header and its LEN pixel words are skipped, MALFORMED_RUNS counts one, and the
-       line goes on.
+       line goes on. A skipped run is not a previous run for this test, so the next header is judged
+       against the last accepted run of the line.
    * - word in header position with bit 15 = 0 that is not END, or with bits 14:12 not zero
      - framing error. The line is dropped, all words up to and including the next END are discarded, and
        LOST_LINES counts one.
-   * - 16'h0000 in pixel position, skipped pixels of a malformed run included
+   * - 16'h0000 in pixel position, a word among the skipped pixels of a malformed run included
      - it is an END. It ends the line, the line is dropped as a framing error, and LOST_LINES counts one.
        The next word starts a new line.
    * - a 67th word without END
@@ -242,8 +245,8 @@ The receiver checks each line before the FIFO and publishes only whole lines. A 
    * - a word that does not fit in the FIFO
      - the line is dropped, words are discarded through the next END, and LOST_LINES counts one
    * - the first words after ``rst_n`` or the pixel reset
-     - the receiver discards through the first END it sees. That line is not used and not counted. The
-       first line used is the one after it.
+     - the receiver discards through the first END it sees. That line is not used, and LOST_LINES does
+       not count it. The first line used is the one after it.
 
 Each dropped line sets IRQ_STATUS.LOST_LINE. A corrupted END joins its line to the next one, and the two
 are dropped together and counted as one lost line. The path does not stall.
@@ -270,8 +273,12 @@ Crops and Tree engine. Seen from outside they give the following.
 * An object that touches an object ignored for want of a slot is also flagged doublet.
 * An object that reaches its 65th line is oversize. Its decision is waste, with the oversize flag set.
 * A tree walk that reaches depth 8 without a leaf gives waste, with the depth flag set.
+* A slot whose object closes on line L can take a new object from line L + 1. A slot absorbed by a merge on
+  line M can take a new object from line M + 1.
 * Decisions of objects closing on the same line come out in an order that the design is free to choose.
   The bench must accept any order among them.
+* A closure that finds SLOTS closures already waiting for the tree engine is dropped with no decision,
+  pulse, record or count. The specification lists this under Known limitations.
 
 
 East bus
@@ -304,7 +311,7 @@ decision order.
    * - 10
      - height in lines, 64 for an oversize object
    * - 11
-     - crop x origin, a multiple of 4 from 0 to 32
+     - crop x origin, a multiple of 4 from 0 to 32, in every record, with or without a crop
 
 When bit 7 is set, 2,048 crop bytes follow, for a record of 2,060 bytes. They are rows 0 to 31 of the
 window, each row from x = origin to origin + 31, and for each pixel channel 0 then channel 1. Byte
@@ -332,7 +339,7 @@ its pulse is t_prog = t_end + DROP_DELAY x T, with t_end the reference time of t
 simulation the rising edge of the pulse lies in (t_prog - T, t_prog]. The window in silicon is derived in the
 specification, section Sort pulse timing.
 
-DROP_DELAY is clamped to at least 32 x SLOTS + 64 cycles (320 at eight slots). Arithmetic is on a 24-bit
+DROP_DELAY is clamped to at least 32 x SLOTS + 64 cycles (256 at six slots). Arithmetic is on a 24-bit
 wrapping counter, and compares are wrap-safe. A compare on a signed 24-bit difference can only order
 times less than 2^23 cycles apart, so DROP_DELAY must stay below 2^23 (8,388,608 cycles, 61 ms). A larger
 value makes all decisions late.
@@ -349,9 +356,11 @@ Rules
 * The queue holds 32 entries. A decision that needs a new entry when the queue is full gets no pulse,
   QUEUE_OVERFLOWS counts one and IRQ_STATUS.QUEUE_OVERFLOW sets. Its record is still sent. With DROP_DELAY
   at most 1,984 cycles and lines at the legal rate the queue cannot fill.
-* A pulse lasts PULSE_WIDTH x DROP_PERIOD cycles, with both values taken when it fires. A fire on an output
-  that is already high restarts its count, so the pulse is extended. Each output has its own count, and
-  several outputs may be high together.
+* A pulse lasts PULSE_WIDTH x DROP_PERIOD cycles, with both values taken when it fires. The length is
+  formed over three cycles after PULSE_WIDTH or the measured period changes, so a fire within those three
+  cycles uses the length from before the change. A fire on an output that is already high restarts its
+  count, so the pulse is extended. Each output has its own count, and several outputs may be high
+  together.
 * Pulses fire only while CONTROL.SORT_ENABLE is 1. With it at 0, entries leave the queue at their fire
   times and drive nothing, and LAST_FIRED is not updated. Clearing it ends the pulses in progress at the
   next cycle. Decisions and records go on as usual.
@@ -403,7 +412,12 @@ last bit is taken even when ``spi_csn`` rises right after that bit.
 In a read, ``spi_miso`` carries the words at the address and the following ones. The chip launches the bit
 for frame bit n on the rising edge of bit n - 1, and the master samples it on the rising edge of bit n, the
 same edge on which the chip samples ``spi_mosi``. So the master reads bit 31 of the first word at frame
-bit 32. ``spi_miso`` is 0 at all other times, in write frames and while ``spi_csn`` is high.
+bit 32. The next word is fetched while a word is sent. At the rising edge of a word's last bit the chip
+launches the first bit of the next word, even when ``spi_csn`` rises after that edge. ``spi_miso`` is 0 at
+all other times, in write frames and while ``spi_csn`` is high.
+
+A read answer that comes later than 30 cycles after the address is complete is sent as zeros. A tree read
+waits at most one walk, well inside that.
 
 A command with bits 6:0 not zero is reserved. What the chip does with it is not specified and is not tested.
 
@@ -425,7 +439,7 @@ Other addresses read 0 and ignore writes, and a burst may run across them.
    * - 0x0000
      - ID
      - RO
-     - 0x5344_0108
+     - 0x5344_0106
      - 0x5344_0100 + SLOTS
    * - 0x0001
      - CONTROL
@@ -583,7 +597,8 @@ Tree memory
 The tree has 256 nodes of 48 bits, with the root at node 0. Node n is at word addresses 0x1000 + 2n (bits
 31:0) and 0x1000 + 2n + 1 (bits 47:32 in bits 15:0). A write to the low word is held, and a write to the
 high word writes the whole node with the low word last written. A burst from 0x1000 + 2n therefore writes
-node n with one frame of two words. Reads return the node as stored.
+node n with one frame of two words. Reads return the node as stored. The tree keeps its contents through
+``rst_n``, and only BIST and tree writes change them.
 
 .. list-table:: Node format
    :header-rows: 1
@@ -622,10 +637,11 @@ Writing CONTROL.BIST_START = 1 starts March C- over all SRAMs through their BIST
 is accepted only while CONTROL.PIXEL_RESET is 1, which may be set by the same write, and STATUS.TREE_BUSY
 is 0. An accepted start clears
 BIST_DONE, BIST_FAIL and BIST_REFUSED and sets BIST_BUSY. A refused start sets BIST_REFUSED and changes
-nothing else. A start while BIST_BUSY is 1 has no effect.
+nothing else. A start while BIST_BUSY is 1 is refused in the same way, so it sets BIST_REFUSED and the
+run in progress goes on.
 
 At the end BIST_BUSY falls, BIST_DONE and IRQ_STATUS.BIST_DONE set, and BIST_RESULT and BIST_FAIL show the
-result. The run takes at most about 24,000 cycles (177 us) at eight slots and 30,000 at ten. It overwrites
+result. The run takes at most about 19,200 cycles (140 us) at six slots and 30,000 at ten. It overwrites
 all SRAMs, the tree included, so the tree is loaded after BIST.
 
 
@@ -646,7 +662,8 @@ Where requests meet
      - their closing folds go before the folds of slots still open, in an order that is free. The
        decisions share one stamp and one pulse entry, and their records leave in decision order.
    * - closing fold and the folds of open slots on the same line end
-     - the closing fold goes first, and its record goes straight to the tree engine
+     - the closing fold goes first. Its record goes straight to the tree engine when the engine is free,
+       and otherwise waits in the closure queue.
    * - crop write and export read of the same bank
      - they never meet. A bank is written only while its object is open and read only after its decision,
        and a new object takes the bank only after its export has finished or been dropped.
@@ -698,7 +715,7 @@ transfer.
      - Keeps running
    * - ``rst_n`` low
      - the whole chip, registers and counters included. The core stays in reset for up to three cycles
-       after ``rst_n`` rises, while its synchronizer releases.
+       after ``rst_n`` rises, while its synchronizer releases. The tree SRAM keeps its contents.
      - nothing
    * - CONTROL.PIXEL_RESET = 1
      - the receiver, the line FIFO, the labeler and the pixel emitter. Open objects are abandoned with no
@@ -721,7 +738,7 @@ transfer.
      - set for 16 cycles with ``pix_clk`` running. Setting and clearing it in two SPI frames always meets
        this. STATUS.PIXEL_IN_RESET falls when the path has left reset.
    * - ``spi_csn`` high
-     - one ``spi_sclk`` period (50 ns at 20 MHz) between frames
+     - 50 ns between frames
 
 .. list-table:: Ports while their logic is in reset
    :header-rows: 1

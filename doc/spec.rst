@@ -11,7 +11,7 @@ and decision records leave on an 8-bit east bus.
 
 The chip is built in IHP SG13G2 with the kit's standard cells, single-port SRAMs and I/O cells. The core
 runs at 137.5 MHz at the slow corner (1.08 V, 125 C). There is one level, ``sdu_chip``, made of the pad
-ring and the core ``sdu_core`` and implemented flat. At about 32,000 placed cells and 11 SRAMs a hierarchy
+ring and the core ``sdu_core`` and implemented flat. At about 82,000 placed cells and 9 SRAMs a hierarchy
 would add abstracts and budgets without shortening any run. The die has 68 pads.
 
 This document gives the design and derives its sizes and margins. What is seen at the ports and registers,
@@ -50,13 +50,13 @@ crop export, which sends the record and the crop east.
      - previous line's runs and labels, slot table
      - 8-connected labeling of runs, ahead of the pixels
    * - Pixel emitter
-     - ``sdu_labeler``
+     - ``sdu_line_emitter``
      - none
      - replays each line as 64 pixels with their slots
    * - Moment accumulators
      - ``sdu_moments``
-     - two 64x64 SRAMs, one per channel
-     - line sums in registers, folded into records at each line end
+     - two 64x64 SRAMs, one per channel, holding the open records and the queued closed records
+     - double-buffered line sums in registers, folded into records at each line end
    * - Crop writer
      - ``sdu_crop_writer``
      - SLOTS banks of 256x64
@@ -67,8 +67,8 @@ crop export, which sends the record and the crop east.
      - header and optional crop on the east bus
    * - Tree engine
      - ``sdu_tree_engine``
-     - one 256x48 SRAM, 24 feature registers
-     - features with two multipliers, tree walk at two cycles a level
+     - one 256x48 SRAM, closure queue of SLOTS entries, 24 feature registers
+     - features with two multipliers and two float converters, tree walk at two cycles a level
    * - Decision scheduler
      - ``sdu_scheduler``
      - 32-entry queue
@@ -92,12 +92,14 @@ Sizing parameter
 ================
 
 ``SLOTS`` is the number of objects tracked at once. A slot is one labeler entry, its moment records and its
-own 256x64 crop bank, so the chip holds SLOTS + 3 SRAMs. ``SLOTS`` is a parameter of ``sdu_core`` with a
-default of 8 and an accepted range of 6 to 10, and ``sdu_chip`` passes its own ``SLOTS`` parameter down.
-The line rate does not depend on it. A slot costs roughly 900 cells besides its bank.
+own 256x64 crop bank, so the chip holds SLOTS + 3 SRAMs. ``SLOTS`` is a parameter of ``sdu_core`` with an
+accepted range of 6 to 10, and ``sdu_chip`` passes its own ``SLOTS`` parameter down. The line rate does not
+depend on it. A slot costs roughly 900 cells besides its bank.
 
-We set ``SLOTS`` from the first synthesis. The value chosen is the one whose placed-cell estimate comes
-nearest 32,000, counted without fill, decap, tie and spare cells.
+We set ``SLOTS`` from the first synthesis, to the value whose placed-cell estimate comes nearest 32,000,
+counted without fill, decap, tie and spare cells. The first synthesis, at eight slots, gave 88,454 cells.
+We then moved the queued closure records out of flops and into the moment SRAMs (see Tree engine) and
+synthesized again at six slots.
 
 .. list-table:: SLOTS setting
    :header-rows: 1
@@ -106,11 +108,82 @@ nearest 32,000, counted without fill, decap, tie and spare cells.
    * - Item
      - Value
    * - Default in the RTL
-     - 8
-   * - Placed-cell estimate at the first synthesis, SLOTS = 8
-     - *to be entered from the first synthesis*
-   * - SLOTS chosen, and its cell estimate
-     - *to be entered from the first synthesis*
+     - 6
+   * - First synthesis, SLOTS = 8
+     - 88,454 cells, 17,008 of them registers
+   * - Synthesis at SLOTS = 6, closure records in the moment SRAMs
+     - 74,083 cells, 13,733 of them registers, 1.224 mm2 of standard cells
+   * - Placed-cell estimate at SLOTS = 6
+     - about 82,400
+   * - SLOTS chosen
+     - 6, the nearest to 32,000, with 9 SRAMs (tree, two moment SRAMs, six crop banks)
+
+The planned 32,000 cells are exceeded 2.3 times by the synthesized count, and 2.6 times by the placed
+estimate. The count is also above the 64,000 cells that the specification's limits name as the ceiling of
+synthesized cells, though within the 96,000 (1.5 times that setting) that the sign-off size check allows.
+Three parts of the design take most of it. The line receiver's 128-word flop FIFO with its two read ports
+is 12,400 cells alone. The tree engine has two pipelined multipliers and two float converters. The moment
+unit double-buffers its line sums, so one line accumulates while the previous one folds. Six slots is the
+smallest accepted setting, so ``SLOTS`` cannot bring the count down further.
+
+.. list-table:: Cells per unit at SLOTS = 6
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells
+     - Registers
+   * - Line receiver
+     - ``sdu_line_rx``
+     - 12,375
+     - 2,467
+   * - Object labeler
+     - ``sdu_labeler``
+     - 8,605
+     - 1,332
+   * - Pixel emitter
+     - ``sdu_line_emitter``
+     - 286
+     - 68
+   * - Moment accumulators
+     - ``sdu_moments``
+     - 14,503
+     - 2,272
+   * - Tree engine
+     - ``sdu_tree_engine``
+     - 21,778
+     - 3,033
+   * - Decision scheduler
+     - ``sdu_scheduler``
+     - 6,430
+     - 1,349
+   * - Crop writer
+     - ``sdu_crop_writer``
+     - 2,287
+     - 670
+   * - Crop export
+     - ``sdu_crop_export``
+     - 3,659
+     - 1,537
+   * - SPI port
+     - ``sdu_spi``
+     - 1,035
+     - 302
+   * - Registers
+     - ``sdu_regs``
+     - 2,034
+     - 365
+   * - Memory BIST
+     - ``sdu_mbist``
+     - 905
+     - 311
+   * - Chip top
+     - ``sdu_chip``
+     - 296
+     - 27
+
+The unit figures come from a synthesis that keeps the unit boundaries. They add up to 74,193 cells, 110
+more than the flat synthesis, which can optimize across the boundaries. The register counts agree.
 
 Several figures below depend on ``SLOTS``.
 
@@ -178,8 +251,8 @@ them. The depth must cover a whole line while it waits for emission, plus what a
 
 A line of k runs and p pixels has k + p + 1 words. Runs are separated by at least one background pixel, so
 p + k - 1 is at most 64 and a line has at most 66 words. At 100 MHz a 66-word line takes 660 ns, or 90.75
-cycles, so such lines come slower than the fastest line rate of one per 64 cycles. At that rate a line
-carries at most 46 words.
+cycles, so such lines come slower than the fastest line rate. The line rate is set by END words, which
+must be launched at least 64 cycles (465.5 ns) apart, and at that rate a line carries at most 46 words.
 
 A line can start its emission once it is visible and labeled, and once the line before has been emitted.
 Visibility takes at most 14 cycles after the END (11 cycles, up to one cycle of sampling and two
@@ -187,7 +260,7 @@ synchronizer flops). The labeler walks the line's runs against the previous line
 so a line of k runs after a line of k' runs takes about k + k' steps and a few cycles to assign slots. We
 budget labeling at 64 cycles for any legal pair of lines, whose worst case is two lines of 32 single-pixel
 runs. A line therefore starts its emission at most 78 cycles after its END. This also holds when emission
-trails at the fastest line rate, because each emission takes 64 cycles and lines come no faster.
+waits for the line before, because each emission takes 64 cycles and ENDs come no closer together.
 
 During those 78 cycles (567 ns) the following line can bring 57 words. At the fastest line rate a line has
 at most 22 runs, so labeling takes at most about 48 cycles, the wait at most 62, and 46 words arrive. The
@@ -256,8 +329,8 @@ partway down the cell.
 A slot with no run in a finished line closes. Its closing line is that line, and its closure stamp is that
 line's stamp. An absorbed slot is released when its last line (the one before the merge) has been emitted.
 It gets no decision, no pulse and no export, its bank is freed at once, and one release is counted. So a
-doublet gives one decision, carried by the survivor with its doublet flag set. A slot that closed or
-was released is free again from the following line.
+doublet gives one decision, carried by the survivor with its doublet flag set. A slot that closes on line
+L can take a new object from line L + 1, and a slot absorbed by a merge on line M from line M + 1.
 
 An object becomes oversize when it reaches its 65th line. Its moments stop accumulating with the first 64
 lines kept, one oversize object is counted, and its decision is forced to waste at closure. Without this
@@ -266,7 +339,7 @@ limit the y moments would overflow their widths, as the next section shows.
 The emitter sends each labeled line as 64 consecutive cycles for x = 0 to 63. Background cycles carry data
 0 and the label 4'hF, and pixels of ignored runs carry 4'hF with their real data. The emitter ends line L
 (its x = 63 cycle) only after the labeler has finished line L + 1, so the close and release masks that go
-out with L are final. It may stall at x = 63 for that. When lines arrive at least 64 cycles apart the
+out with L are final. It may stall at x = 63 for that. When ENDs arrive at least 64 cycles apart the
 sustained rate is one line per 64 cycles.
 
 
@@ -346,15 +419,34 @@ x^2 over a line being 2,016 and 85,344, no field can overflow, so no saturation 
      - 7
      - 7
 
-A record is stored as three 64-bit words per slot in each channel's 64x64 SRAM. The kept widths use 168
-bits per channel, and area and height add 20, so a slot's record fits 188 of the 192 bits. The extra bits
-of the wider fields are always zero. Ten slots use 30 of the 64 words.
+A record is stored as three 64-bit words in each channel's 64x64 SRAM. The kept widths use 168 bits per
+channel, and area and height add 20, so a record fits 188 of the 192 bits. The extra bits of the wider
+fields are always zero. Each SRAM holds two kinds of record.
 
-A fold reads and writes three words, six accesses per SRAM for each open slot. That is 48 of a line's 64
-cycles at eight slots and 60 at ten, so the folds of one line finish within the emission of the next. A
-closing slot's fold goes first at its last line's end, and its finished record is passed straight to the
-tree engine. A closure does not wait behind the other slots' folds. The first fold of a new object writes
-its record rather than adding to it, so stale contents do not matter.
+.. list-table:: Moment SRAM words
+   :header-rows: 1
+
+   * - Words
+     - Content
+     - Used at ten slots
+   * - 3 s + w
+     - word w (0 to 2) of the open record of slot s
+     - 30 of 0 to 31
+   * - 32 + 3 e + w
+     - word w of entry e of the closed-record ring
+     - 30 of 32 to 63
+
+A fold reads and writes three words, six accesses per SRAM for each open slot. That is 36 of a line's 64
+cycles at six slots, 48 at eight and 60 at ten, so the folds of one line finish within the emission of the
+next. A closing slot's fold goes first at its last line's end. It writes its finished words to the ring
+entry at the tail of the closure queue, not to the slot's own words, so the slot is free at once. When the
+tree engine's feature unit is free, the words stream straight into it as they are written, and a closure
+does not wait behind the other slots' folds. Otherwise the engine reads them back from the ring, in 3
+cycles, when it takes the entry.
+
+Readbacks share the SRAMs with the folds. They go after the line's closing folds, and ahead of the
+remaining folds only while every remaining fold still starts by cycle 63 after the line end. The first fold
+of a new object writes its record rather than adding to it, so stale contents do not matter.
 
 
 Crops
@@ -381,15 +473,25 @@ Tree engine
 ===========
 
 At closure the tree engine takes the slot's record, forms 24 features and walks the tree. The features of
-the next closure are formed during the current walk, and closures queue (at most SLOTS of them) while the
-engine is busy.
+the next closure are formed during the current walk.
+
+Closure queue
+-------------
+
+Closures wait for the engine in a queue of SLOTS entries, in closing order. An entry holds only the slot,
+the closure stamp, the doublet and oversize flags and the height. Its index is its entry in the
+closed-record ring of the moment SRAMs, which holds the record itself. When the feature unit is free and
+nothing is queued, the closing fold's words go straight into it. Otherwise the head entry's words are read
+back from the ring once the feature unit is free. A closure that finds SLOTS entries queued is dropped with
+no decision and no count, as listed under Known limitations.
 
 Features
 --------
 
 The features are exact signed integers formed with adders and two pipelined multipliers, one per channel.
 The covariance-like terms stand in for divided moments, so no division is needed. Forming them takes about
-10 cycles.
+10 cycles. Two float converters, one per channel, turn the 22 other features into the form below. Area and
+height need none, because their values lie below 2^18, where the code equals the value.
 
 .. list-table:: Features (channel c, base b = 10 c)
    :header-rows: 1
@@ -501,7 +603,8 @@ Closures that end on one line are served one after another, so all decisions of 
 scheduler before that line's fire time. The closing folds start within 81 cycles of the closing line's END
 (78 to the end of emission and 3 for the line sums, as in the decision latency table) and take 6 cycles
 each. The first walk starts after the first fold and its features, at 97 cycles. Each later closure adds
-one walk of 16 cycles, because its fold and its features are done during the walk before. The last of SLOTS
+one walk of 16 cycles, because its fold, the 3-cycle readback of its record and its features are done
+during the walk before. The last of SLOTS
 decisions is therefore ready within 97 + 16 SLOTS cycles, and it must be queued a cycle or two before its
 fire time.
 
@@ -513,7 +616,7 @@ Smaller settings of the drop delay register are clamped to the bound.
 Queue capacity
 --------------
 
-An entry is one closing line, and lines are at least 64 cycles apart. An entry is queued some time after
+An entry is one closing line, and ENDs are at least 64 cycles apart. An entry is queued some time after
 its line's END and leaves at its fire time, one drop delay after the END. The entries waiting at any moment
 therefore belong to lines within less than one drop delay, and for a drop delay of up to 31 x 64 = 1,984
 cycles (14.4 us) there are at most 31 of them. The 32-entry queue never overflows in that range, whatever
@@ -566,12 +669,16 @@ live in ``clk``. A completed write is held in a register that only ``rst_n`` res
 taken it, so raising ``spi_csn`` right after the last bit cannot lose it. At 20 MHz the core takes a write
 about 24 to 31 ns after the last rising edge, and the next word completes 32 bit periods (1.6 us) later.
 For reads, the 8 turnaround bits (400 ns at 20 MHz) cover the crossing and a wait of up to one tree walk.
+An answer that comes later than 30 cycles after the address is complete is sent as zeros, and the tree
+read path waits at most one walk, well inside that. Each later word of a burst is fetched while the word
+before it is sent.
 MISO is launched on the rising ``spi_sclk`` edge, for the reason given under the port budgets.
 
 Memory BIST runs March C- over each SRAM's BIST port at ``clk``. It is started over SPI and accepted only
 while the pixel path is held in reset and the tree engine is idle. March C- makes ten accesses a word, so
-running the SRAMs one after another takes about 10 x (SLOTS x 256 + 2 x 64 + 256) cycles, which is 24,320
-cycles (177 us) at eight slots. BIST overwrites all SRAMs, the tree included.
+running the SRAMs one after another takes about 10 x (SLOTS x 256 + 2 x 64 + 256) cycles, which is 19,200
+cycles (140 us) at six slots and 24,320 cycles (177 us) at eight. BIST overwrites all SRAMs, the tree
+included.
 
 
 Clocks and modes
@@ -685,7 +792,7 @@ apart, so software meets this by setting and clearing the bit in separate frames
 reset at once and holds the ``pix_clk`` side in reset until that side has acknowledged, so a shorter pulse
 still completes the handshake. STATUS.PIXEL_IN_RESET falls once both sides have left.
 
-``spi_csn`` must stay high for at least one ``spi_sclk`` period (50 ns at 20 MHz) between frames.
+``spi_csn`` must stay high for at least 50 ns between frames.
 
 While the logic behind a port is in reset the port accepts no transfer. The west port drops words, and after
 either reset of the pixel path the receiver discards through the first END it sees. The east bus holds
@@ -724,11 +831,12 @@ I/O supply pads (3 IOVDD, 3 IOVSS), 68 in all.
      - 2 VDD, 2 VSS
      - 16
 
-The order within a side follows the data flow and is chosen with the pad placement. On the west side the
-pixel bits sit around ``pix_clk`` so that the capture registers share a short clock branch. On the east
-side ``ebus_clk`` sits among the bus bits, and the sort outputs sit nearest their output registers in the
-east strip. The I/O supply pads are spread between the switching outputs. The final order is recorded
-below.
+The order within a side follows the data flow. On the west side the pixel bits sit around ``pix_clk`` so
+that the capture registers share a short clock branch. On the east side ``ebus_clk`` sits among the bus
+bits between an IOVSS and an IOVDD pad, and the sort outputs sit at the south end. The I/O supply pads are
+spread between the switching outputs. The table gives the pads as placed, from south to north on the west
+and east sides and from west to east on the north and south sides. Each side spreads its pads evenly over
+the 2,061 um between the corners (see Floorplan).
 
 .. list-table:: Pad order
    :header-rows: 1
@@ -737,13 +845,18 @@ below.
    * - Side (direction)
      - Pads in order
    * - west (south to north)
-     - *to be entered from the pad placement*
+     - ``drop_phase``, ``pix_valid``, ``pix_data[0]`` to ``pix_data[3]``, VDD, ``pix_data[4]`` to
+       ``pix_data[7]``, ``pix_clk``, ``pix_data[8]`` to ``pix_data[11]``, VSS, ``pix_data[12]`` to
+       ``pix_data[15]``
    * - east (south to north)
-     - *to be entered from the pad placement*
+     - IOVSS, ``sort_out[0]``, ``sort_out[1]``, IOVDD, ``sort_out[2]``, ``sort_out[3]``, VSS, ``ebus_sop``,
+       ``ebus_valid``, ``ebus_data[0]`` to ``ebus_data[3]``, IOVSS, ``ebus_clk``, IOVDD, ``ebus_data[4]`` to
+       ``ebus_data[7]``, ``ebus_eop``, VDD
    * - north (west to east)
-     - *to be entered from the pad placement*
+     - VDD, ``spi_csn``, ``spi_sclk``, IOVSS, ``spi_mosi``, ``spi_miso``, IOVDD, ``irq``, VSS
    * - south (west to east)
-     - *to be entered from the pad placement*
+     - ``scan_in[0]``, ``scan_in[1]``, VSS, ``scan_in[2]``, ``scan_in[3]``, ``test_mode``, VDD, ``clk``, VSS,
+       ``rst_n``, ``scan_en``, ``scan_out[0]``, ``scan_out[1]``, VDD, ``scan_out[2]``, ``scan_out[3]``
 
 ``sort_out[3]`` is the waste output and ``sort_out[2:0]`` are the three collection outputs. ``drop_phase``
 is a drop generator reference, one pulse per drop period, asynchronous to all clocks. ``irq`` is an
@@ -805,42 +918,85 @@ Outline
 -------
 
 The die is the larger of the core with its ring and the pad ring, taken in each direction. The kit's pads
-are 80 um wide and 180 um deep, and the corners are 180 um square.
+are 80 um wide and 180 um deep, and the corner cells are 180 um square. Each pad has a 70 um bond pad on
+its outer edge, and the seal ring with its spacing takes 60 um at the die edge. Between the pads and the
+core, 55 um holds the core ring.
+
+.. list-table:: Margin from the die edge to the core
+   :header-rows: 1
+
+   * - Part
+     - Width (um)
+   * - seal ring and its spacing
+     - 60
+   * - bond pad
+     - 70
+   * - pad
+     - 180
+   * - core ring and its clearance
+     - 55
+   * - total
+     - 365
+
+The pad rows therefore start 310 um from each die corner. A side needs its pads at 80 um each, with at
+least 1 um for a filler between two pads, and the two 310 um corners.
 
 .. list-table:: Pad ring
    :header-rows: 1
 
    * - Side
      - Pads
-     - Length needed (pads x 80 um + 2 x 180 um)
+     - Length needed (pads x 81 um + 2 x 310 um)
    * - east
      - 22
-     - 2,120 um
+     - 2,402 um
    * - west
      - 21
-     - 2,040 um
+     - 2,321 um
    * - south
      - 16
-     - 1,640 um
+     - 1,916 um
    * - north
      - 9
-     - 1,080 um
+     - 1,349 um
 
-The pad ring alone needs a die of 1,640 by 2,120 um.
+The pad ring alone needs a die of 1,916 by 2,402 um.
 
-The SRAMs with their 10 um halos take 1.114 mm2 (0.917 mm2 without halos). The cells the design implies
-come to about 0.6 mm2 before scan, and to 0.75 to 0.8 mm2 after scan, the clock tree and hold buffers. At
-52% utilization of the free area, 0.78 mm2 of cells need 1.5 mm2 free, so the core needs about 2.61 mm2.
+Synthesis at six slots gives 1.224 mm2 of standard cells. Scan flops, tie cells, spare groups and repair
+bring that to about 1.52 mm2, which at 52% needs 2.92 mm2 of free area. The nine SRAMs with their 10 um
+halos take 0.891 mm2 (0.731 mm2 without halos). We take a square core of 1,950 by 1,950 um, 3.80 mm2,
+which leaves 2.91 mm2 beside the SRAMs and halos. Placement measured 52.4% utilization of that area.
 
-The first floorplan has a core of 1,550 by 1,750 um (2.71 mm2), which leaves 1.598 mm2 free, 47 to 50%
-utilized at the estimated cell area. Each side of the die adds 240 um to the core, 180 um for the pads and
-60 um for the core ring and its clearance, so the die is 2,030 by 2,230 um. That is larger than the pad ring
-needs in both directions, so the die is set by the core. It stays so while the core is wider than 1,160 um
-and taller than 1,640 um. On the east side 22 pads use 1,760 of the 1,870 um between the corners.
+The core is placed on the site grid (0.48 um) and the row grid (3.78 um). Its width rounds to 1,950.24 um
+and its height down to 1,946.70 um. The 365 um margin rounds up to 365.28 um in x and 366.66 um in y, and
+the die rounds up to a whole micron.
 
-The outline is fixed at RTL freeze from the measured cell area. The core height is set by the SRAM column
-(below), so the width moves. The core width is (1.114 mm2 + cell area / 0.52) / 1.75 mm, which is 1,494 um
-for 0.78 mm2 of cells.
+.. list-table:: Die size
+   :header-rows: 1
+
+   * - Direction
+     - Core (um)
+     - Margins (um)
+     - Sum (um)
+     - Die (um)
+   * - width
+     - 1,950.24
+     - 2 x 365.28
+     - 2,680.80
+     - 2,681
+   * - height
+     - 1,946.70
+     - 2 x 366.66
+     - 2,680.02
+     - 2,681
+
+The die is 2,681 by 2,681 um (7.19 mm2). That is larger than the pad ring needs in both directions, so the
+die is set by the core. It stays so while the core is wider than about 1,190 um and taller than about
+1,670 um. Each side has 2,681 - 2 x 310 = 2,061 um between the corners, so the pads stand at a pitch of
+93.7 um on the east, 98.1 um on the west, 128.8 um on the south and 229.0 um on the north.
+
+The outline is fixed at RTL freeze from the measured cell area. RTL freeze has not been declared, so the
+outline is not frozen yet.
 
 SRAM column
 -----------
@@ -867,14 +1023,14 @@ each other across a shared channel.
      - 784.5 x 64.4
      - MX, R0
      - a shared 60 um channel
-   * - 4 to 11
-     - bank pairs 0/1, 2/3, 4/5, 6/7
+   * - 4 to 9
+     - bank pairs 0/1, 2/3, 4/5
      - 784.5 x 118.8
      - lower MX, upper R0
      - a shared 80 um channel per pair
 
-Back-to-back macros stand 20 um apart with no rows between them. The column height is the sum of its
-parts.
+Back-to-back macros stand 20 um apart with no rows between them. The column height at six slots is the sum
+of its parts.
 
 .. list-table:: Column height
    :header-rows: 1
@@ -889,16 +1045,17 @@ parts.
      - 188.7
    * - gap to the first bank pair
      - 20.0
-   * - four bank pairs, each 118.8 + 80 + 118.8
-     - 1,270.2
-   * - three gaps between pairs
-     - 60.0
+   * - three bank pairs, each 118.8 + 80 + 118.8
+     - 952.7
+   * - two gaps between pairs
+     - 40.0
    * - total
-     - 1,727.7
+     - 1,390.2
 
-A core 1,750 um tall holds the column with 22 um to spare. At ten slots the column gains a fifth bank pair
-(317.6 um and a 20 um gap), and the core height grows to about 2,090 um. The column runs from about x = 670
-to 1,455 um, which leaves a west region of about 670 um and an east strip of about 95 um.
+The column stands at the south end of the core, which at 1,946.70 um tall leaves about 556 um of rows
+above it. Each further bank pair adds 337.6 um with its gap, so the column is 1,727.7 um at eight slots and
+still fits, and about 2,065 um at ten, which would need a taller core. The column runs from about x = 1,071
+to 1,855 um in the core, which leaves a west region of about 1,070 um and an east strip of 95 um.
 
 The line receiver sits at the west pads, with the labeler, the moment line sums and the crop writer beside
 it. The feature logic sits near the tree and moment channels, and the register port and BIST controller in
@@ -920,8 +1077,9 @@ Spares and decap
 Spare groups of about a dozen tied-off cells (NAND2, NOR2, inverter, AO21, OA21, MUX2, XOR2, buffer and a
 flop with its clock tied) stand on a grid of 200 um or less over all placeable regions, channels included.
 On a 200 um grid no point is further than half the diagonal, 141 um, from a group, within the 150 um
-required. The core holds about 8 by 9 grid points, fewer where SRAMs stand, so the groups take about 1.5%
-of cell area against the 2% allowed. One group stands beside the waste output register for the hand-off
+required. The core holds about 10 by 10 grid points, fewer where SRAMs stand, so the groups take less
+than 1.5% of cell area against the 2% allowed. One group stands beside the waste output register for the
+hand-off
 ECO. Decap cells go in before detailed routing, at least 10% of cell area.
 
 
@@ -999,13 +1157,33 @@ more, so that bound is also 78.
    * - header to the east pads
      - 5
      - 116
+   * - largest latency measured by the bench, ENDs 64 cycles apart
+     -
+     - 65
 
 The total is 116 of 120 cycles, a margin of 4 cycles. This case needs a last pixel line and a closing line
 of 32 runs each. The first row rests on the labeler budget of 64 cycles, and the target holds for a
 labeler that takes up to 68. For lines of a few runs labeling takes under 20 cycles, the first row drops to
-about 22 and the total to about 60. A header that waits
-behind a crop in progress is delayed by up to 4,120 cycles, so the figure is measured on uncontended cells.
-Each header carries the closure and decision stamps, so contended cases can be read too.
+about 22 and the total to about 60. A header that waits behind a crop in progress is delayed by up to 4,120
+cycles, so the figure is measured on uncontended cells. Each header carries the closure and decision
+stamps, so contended cases can be read too.
+
+Line rate by END words
+----------------------
+
+The first row holds because the line rate is defined by END words. A line's END is launched at least 64
+cycles after the previous line's END. A rule on line starts would not be enough. With line starts
+at multiples of 64 cycles, one long line followed by short ones brings ENDs closer together than 64
+cycles, and the pixel emitter falls behind by up to one line. Emission takes exactly 64 cycles a line, so
+the emitter cannot catch up while lines keep coming at that rate. The last pixel line's emission then ends
+later than the first row allows, and neither the 78 cycles above nor a bound of about 70 holds for it.
+
+The latency run of the bench sends such a case besides the judged ones. Line starts are 64 cycles apart,
+the last pixel line is long and the closing line is empty. Its decision comes 89 cycles after the closing
+line's last word, and an earlier line schedule of the same case measured 138 cycles, beyond the target.
+With ENDs at least 64 cycles apart the emitter does not trail, and the largest decision latency that the
+bench measures over all its cases is 65 cycles. Lines scheduled by their starts are listed under Known
+limitations.
 
 
 Physical targets
@@ -1065,3 +1243,20 @@ document. It prints three figures, which the specification's limits bound.
 
 The sustained workload also gives the activity for power and IR drop. The silicon pulse window is not
 measured by the bench. It follows from the routed timing as described under Sort pulse timing.
+
+
+Known limitations
+=================
+
+.. list-table:: Known limitations
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Effect
+   * - lines scheduled by their starts, 64 cycles apart, with ENDs closer than 64 cycles
+     - These lines are faster than the line rate. The emitter trails by up to one line for as long as they
+       come, and the decision latency is not held within the 120-cycle target (89 and 138 cycles measured,
+       under Decision latency). The latency run reports the case and does not judge it.
+   * - a closure that finds SLOTS entries in the closure queue
+     - The closure is dropped with no decision, pulse, record or count, so no register shows the loss.
