@@ -138,3 +138,9 @@ mode = "func"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Scan chains pass between clock trees through lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch, open while the launching clock is low, sits wherever a scan chain passes from one clock tree to another"
