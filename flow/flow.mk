@@ -13,10 +13,12 @@ FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/pads.tcl flow/macros
   flow/scan.tcl flow/power.tcl
 PLACE_SCRIPTS = flow/common.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
 
-.PHONY: floorplan place place-picture check-floorplan check-floorplan-case
+.PHONY: floorplan place cts groute place-picture check-floorplan check-floorplan-case
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
+cts: $(PNR_DIR)/cts.odb
+groute: $(PNR_DIR)/groute.odb
 
 $(PNR_DIR)/floorplan.odb: $(FLOORPLAN_SCRIPTS) $(NETLIST)
 	mkdir -p $(PNR_DIR)
@@ -24,6 +26,12 @@ $(PNR_DIR)/floorplan.odb: $(FLOORPLAN_SCRIPTS) $(NETLIST)
 
 $(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb $(PLACE_SCRIPTS) $(FUNC_SDC) $(wildcard constraints/*.sdc)
 	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/place.log flow/place.tcl
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb flow/common.tcl flow/cts.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc)
+	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/cts.log flow/cts.tcl
+
+$(PNR_DIR)/groute.odb: $(PNR_DIR)/cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc)
+	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/groute.log flow/route.tcl
 
 # The picture is drawn by the open tool from the placed DEF
 place-picture: runs/layout_place.png

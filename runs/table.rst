@@ -3,7 +3,7 @@ Run table
 
 Placed runs of ``sdu_chip`` at the slow corner (slow_1p08V_125C), with scan flops stitched, the SDC's 5%
 derates and 0.22 ns setup uncertainty, ideal clocks and placement parasitics. No run has reached clock tree
-synthesis or routing yet, so hold, overflow and DRC columns are empty.
+synthesis or routing except cts_groute, so hold, overflow and DRC columns are mostly empty.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +57,17 @@ synthesis or routing yet, so hold, overflow and DRC columns are empty.
      - not run
      - not run
      - 52.4%, spares 1.16% of cell area
+     - 74,301
+
+   * - cts_groute
+     - af5979f
+     - clock tree, global route
+     - +0.12 (global route), +0.04 (tree)
+     - 0.00
+     - +0.10 slow and +0.01 fast after the tree, -0.17 slow on global routes
+     - 9,016 tracks on 3,167 edges
+     - not run
+     - 54.4% after hold repair
      - 74,301
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
