@@ -74,7 +74,8 @@
    "+test=resets",
    "+test=reset_sweep",
    "+test=registers",
-   "+test=bist +sram_fault=tree,banks"
+   "+test=bist +sram_fault=tree,banks",
+   "+test=bist +sram_coupling=tree"
   ]
  },
  "spec": "doc/spec.rst",

@@ -86,7 +86,7 @@ package sdu_model_pkg;
     endfunction
   endclass
 
-  // West word stream to committed lines (contract section 1)
+  // West word stream to committed lines (interface, West pixel bus section)
   class sdu_receiver;
     localparam int DISCARD = 0;
     localparam int HEADER = 1;
@@ -387,7 +387,7 @@ package sdu_model_pkg;
     feature[23] = cxx0 - cyy0;
   endfunction
 
-  // Run labelling, slots, moments and crops (contract sections 3 and 4)
+  // Run labelling, slots, moments and crops (specification, Object labeler and Moment accumulators sections)
   class sdu_labeler;
     int slots;
     sdu_object slot_object[16];
@@ -768,7 +768,7 @@ package sdu_model_pkg;
     endfunction
   endclass
 
-  // Queue of fire entries: merges by closure line, overflow, late entries (contract section 7)
+  // Queue of fire entries: merges by closure line, overflow, late entries (interface, Sort outputs section)
   class sdu_scheduler;
     int entry_line[$];
     real entry_fire_ns[$];

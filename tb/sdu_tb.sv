@@ -463,7 +463,7 @@ module sdu_tb;
   endtask
 
   //==========================================================================================================
-  // Register helpers and model bookkeeping
+  // Register access and model bookkeeping
 
   function automatic bit [31:0] control_word(bit sort_on, bit pixel_reset, bit export_on, bit bist_start);
     return {23'd0, bist_start, 5'd0, export_on, pixel_reset, sort_on};
@@ -1756,6 +1756,7 @@ module sdu_tb;
 
     check_counters(12'hfff);
     check_irq_status(7'h00, 7'h7f);
+    feature_probes();
     print_figure_decision();
   endtask
 
@@ -2334,6 +2335,14 @@ module sdu_tb;
       fail("irq high with nothing pending");
     take_baseline();
 
+    // a read of PULSE_WIDTH leaves it as written, whatever other register was written last
+    set_width(5);
+    set_delay(32'h503);
+    expect_register(ADDRESS_PULSE_WIDTH, 32'd5, 32'hffffffff, "PULSE_WIDTH after a write elsewhere");
+    expect_register(ADDRESS_PULSE_WIDTH, breaking("pulse_width_read") ? 32'd3 : 32'd5, 32'hffffffff,
+                    "PULSE_WIDTH read again");
+    set_width(1);
+
     // tree read during traffic: the walk waits at most a few cycles and stays right
     fork
       send_and_drain(small_cell(20, 3), 64, 60000.0);
@@ -2367,7 +2376,7 @@ module sdu_tb;
     bit [31:0] wanted;
     int polls;
     wanted = 0;
-    if ($value$plusargs("sram_fault=%s", planted)) begin
+    if ($value$plusargs("sram_fault=%s", planted) || $value$plusargs("sram_coupling=%s", planted)) begin
       for (int i = 0; i + 3 < planted.len(); i++) begin
         if (planted.substr(i, i + 3) == "tree")
           wanted[2] = 1'b1;
@@ -2425,6 +2434,102 @@ module sdu_tb;
     set_delay(400);
     send_and_drain(small_cell(20, 1), 64, 30000.0);
     print_figure_decision();
+  endtask
+
+  //==========================================================================================================
+  // Features through the tree: probes that compare each feature against the model's exact code
+
+  // Codes of the one object that a plan holds, its first run on line 0
+  function automatic void plan_codes(sdu_plan plan, output logic [23:0] code[FEATURES]);
+    sdu_object object;
+    longint feature[FEATURES];
+    longint intensity;
+    longint x;
+    longint y;
+    object = new(0, 0, 0, 0);
+    for (int n = 0; n < plan.size(); n++) begin
+      if (plan.line[n].x.size() == 0)
+        break;
+      y = n;
+      foreach (plan.line[n].x[r])
+        for (int i = 0; i < plan.line[n].length[r]; i++) begin
+          x = plan.line[n].x[r] + i;
+          object.area++;
+          for (int c = 0; c < 2; c++) begin
+            intensity = c == 0 ? longint'(plan.line[n].pixel[r][i][7:0]) : longint'(plan.line[n].pixel[r][i][15:8]);
+            object.moment[c][0] += intensity;
+            object.moment[c][1] += x * intensity;
+            object.moment[c][2] += y * intensity;
+            object.moment[c][3] += x * x * intensity;
+            object.moment[c][4] += x * y * intensity;
+            object.moment[c][5] += y * y * intensity;
+          end
+        end
+      object.height++;
+    end
+    form_features(object, feature);
+    foreach (code[i])
+      code[i] = float_code(feature[i]);
+  endfunction
+
+  // Two nodes a feature, the code itself and the code plus one, so that any other value leaves for class 1 or 2
+  function automatic void probe_chain(ref logic [47:0] nodes[$], input logic [23:0] code[FEATURES], input int first,
+                                      input int count);
+    int at;
+    int next;
+    for (int j = 0; j < count; j++) begin
+      at = nodes.size();
+      next = j == count - 1 ? 1 : at + 2;
+      nodes.push_back(sdu_tree::split((first + j) % FEATURES, code[(first + j) % FEATURES], 2, at + 1));
+      nodes.push_back(sdu_tree::split((first + j) % FEATURES, code[(first + j) % FEATURES] + 24'd1, next, 3));
+    end
+  endfunction
+
+  // A wide cell beside a narrow one, closing on the same line, so that one record comes back from the moment ring
+  // while the engine is busy; large moments give products far above 2^27
+  task automatic feature_probes();
+    sdu_plan wide;
+    sdu_plan narrow;
+    sdu_plan both;
+    logic [23:0] wide_code[FEATURES];
+    logic [23:0] narrow_code[FEATURES];
+    logic [47:0] nodes[$];
+    int wide_area;
+    int narrow_area;
+    int height;
+    height = 40;
+    wide = new();
+    narrow = new();
+    both = new();
+    wide.add_column(0, height, 2, 24, 5);
+    narrow.add_column(0, height, 40, 11, 6);
+    for (int y = 0; y < height; y++) begin
+      both.add_run_values(y, 2, wide.line[y].pixel[0]);
+      both.add_run_values(y, 40, narrow.line[y].pixel[0]);
+    end
+    void'(both.at(height));
+    plan_codes(wide, wide_code);
+    plan_codes(narrow, narrow_code);
+    if (breaking("feature_probe"))
+      wide_code[9] = wide_code[9] ^ 24'h000100;
+    wide_area = 24 * height;
+    narrow_area = 11 * height;
+
+    // three features of each cell a tree, the root telling the cells apart by area
+    for (int k = 0; k < 8; k++) begin
+      nodes.delete();
+      nodes.push_back(split(20, (wide_area + narrow_area) / 2, 10, 4));
+      nodes.push_back(leaf(0));
+      nodes.push_back(leaf(1));
+      nodes.push_back(leaf(2));
+      probe_chain(nodes, wide_code, 3 * k, 3);
+      probe_chain(nodes, narrow_code, 3 * k, 3);
+      load_tree(nodes);
+      send_and_drain(both, 64, 60000.0);
+      for (int i = matched_class.size() - 2; i < matched_class.size(); i++)
+        if (i < 0 || matched_class[i] != 0)
+          fail($sformatf("features %0d to %0d: a probe left for class %0d", 3 * k, 3 * k + 2, i < 0 ? -1 : matched_class[i]));
+    end
   endtask
 
   task automatic run_test();

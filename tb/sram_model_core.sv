@@ -1,4 +1,4 @@
-// Single-port SRAM with BIST port and one optional stuck-at-1 cell, for simulation only
+// Single-port SRAM with BIST port, an optional stuck-at-1 cell and an optional coupling fault, for simulation only
 module sdu_tb_sram_core #(
   parameter int WORDS = 256,
   parameter int BITS = 64,
@@ -15,11 +15,15 @@ module sdu_tb_sram_core #(
 );
   localparam int FAULT_WORD = WORDS - 1;
   localparam int FAULT_BIT = 5;
+  // +sram_coupling: a one written to the fault bit of this word sets that bit of the word below, which only
+  // a descending march element finds
+  localparam int COUPLING_AGGRESSOR = 1;
 
   logic [BITS-1:0] memory [WORDS];
   logic [BITS-1:0] data_out;
   logic [BITS-1:0] stored;
   bit faulty;
+  bit coupled;
   string chosen;
 
   // +sram_fault=tree,moments,banks plants the cell in every SRAM of the kinds named
@@ -29,6 +33,11 @@ module sdu_tb_sram_core #(
       for (int i = 0; i + KIND.len() <= chosen.len(); i++)
         if (chosen.substr(i, i + KIND.len() - 1) == KIND)
           faulty = 1'b1;
+    coupled = 1'b0;
+    if ($value$plusargs("sram_coupling=%s", chosen))
+      for (int i = 0; i + KIND.len() <= chosen.len(); i++)
+        if (chosen.substr(i, i + KIND.len() - 1) == KIND)
+          coupled = 1'b1;
   end
 
   always @(posedge clock) begin
@@ -37,6 +46,8 @@ module sdu_tb_sram_core #(
       if (faulty && address == FAULT_WORD)
         stored[FAULT_BIT] = 1'b1;
       memory[address] <= stored;
+      if (coupled && address == COUPLING_AGGRESSOR && stored[FAULT_BIT])
+        memory[COUPLING_AGGRESSOR - 1][FAULT_BIT] <= 1'b1;
       if (read_enable)
         data_out <= stored;
     end
