@@ -69,7 +69,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/ci/so_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/so_function
 
 ci-flow:
 	$(MAKE) --no-print-directory $(CI_FLOW_TARGET)

@@ -17,6 +17,12 @@ Bench figures from the same command on commit 63d7d42::
   figures: bench_line_cycles=64 bench_decision_cycles=60.66 bench_pulse_error_cycles=0.962
            bench_power_from_ns=71772 bench_power_to_ns=92203
 
+Coverage, run on its own on commit 682073d::
+
+  PASS  coverage     3 of 3 items passed, 39 s
+          pass lines: 99.314 % (at least 90), 1738 of 1750 covered
+          pass branches: 98.132 % (at least 90), 683 of 696 covered
+
 Early sign-off on the placed DEF::
 
   PASS  constrained  26 of 26 items passed, 52 s
@@ -29,5 +35,5 @@ Crossings and structure on the placed DEF of commit 63d7d42, before the lockup l
   FAIL  structure    5 of 6 items passed, 18 s
           fail latch: 4 latches not listed under [[allow]] what = "latch": scan_lockup_0_0, ...
 
-Not run yet: coverage, gate-level simulation, size, equivalence and RTL checks on a final netlist, every
+Not run yet: gate-level simulation, size, equivalence and RTL checks on a final netlist, every
 layout, timing and deck check of a routed design, and a whole run.
