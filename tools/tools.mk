@@ -47,3 +47,28 @@ tools-check:
 	@test -d $(KIT_REF) || { echo "no IHP SG13G2 kit in $(KIT_REF)"; exit 1; }
 
 .PHONY: equivalence tools-check FORCE
+
+# Four-state check that no control output is unknown after reset
+RESET_UNKNOWNS_DIR ?= build/xcheck
+RESET_UNKNOWNS_THREADS ?= 2
+
+reset-unknowns:
+	bash tools/reset_unknowns.sh . $(RESET_UNKNOWNS_DIR)/rtl $(RESET_UNKNOWNS_THREADS)
+
+# The same check on a copy with one reset taken out, which must report unknown outputs
+# A run that fails for another reason (no simulator, a crash, no report line) fails this target too.
+reset-unknowns-fault:
+	rm -rf $(RESET_UNKNOWNS_DIR)/fault
+	mkdir -p $(RESET_UNKNOWNS_DIR)/fault/source
+	cp -r rtl tests $(RESET_UNKNOWNS_DIR)/fault/source/
+	patch -p1 -s -d $(RESET_UNKNOWNS_DIR)/fault/source < tests/cases/reset_unknowns_fault.patch
+	@bash tools/reset_unknowns.sh $(RESET_UNKNOWNS_DIR)/fault/source $(RESET_UNKNOWNS_DIR)/fault/sim \
+	  $(RESET_UNKNOWNS_THREADS) > $(RESET_UNKNOWNS_DIR)/fault/check.log 2>&1; \
+	status=$$?; \
+	cat $(RESET_UNKNOWNS_DIR)/fault/check.log; \
+	if [ $$status -eq 0 ]; then echo "reset-unknowns-fault: FAIL: the check passed on the faulty copy"; exit 1; fi; \
+	grep -qE '^FAIL reset_unknowns: [a-z_]+ = ' $(RESET_UNKNOWNS_DIR)/fault/check.log || \
+	  { echo "reset-unknowns-fault: FAIL: the check failed without reporting an unknown output"; exit 1; }; \
+	echo "reset-unknowns-fault: PASS: the check caught the fault"
+
+.PHONY: reset-unknowns reset-unknowns-fault
