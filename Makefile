@@ -21,7 +21,7 @@ CI_FLOW_TARGET ?= place
 FLOORPLAN_CHECK_TARGET ?= check-floorplan
 
 # The project's own checks that make signoff runs after the sign-off command; other includes add theirs
-SIGNOFF_CHECKS ?= $(FLOORPLAN_CHECK_TARGET)
+SIGNOFF_CHECKS ?= $(FLOORPLAN_CHECK_TARGET) reset-unknowns
 
 -include flow/flow.mk
 include tools/tools.mk
