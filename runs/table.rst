@@ -69,5 +69,15 @@ synthesis or routing except cts_groute, so hold, overflow and DRC columns are mo
      - not run
      - 54.4% after hold repair
      - 74,301
+   * - cts_groute, second section
+     - 682073d with the new global route step
+     - clock tree, global route
+     - +0.07 (global route)
+     - 0.00
+     - +0.08 slow on global routes after repair there, fast not run
+     - 2,504 tracks on 1,286 edges (Metal3 872, Metal5 1,150)
+     - not run
+     - 54.6% after hold repair
+     - 74,301
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
