@@ -18,14 +18,14 @@ into the result registers::
 The selected word is now registered before the compare, one more stage in the BIST's check pipeline. The
 placed design then met the clock.
 
-====================  ===========  =================  ===================
+====================  ============  =================  ===================
 figure                place_slots6  place_chain_order  place_bist_compare
-====================  ===========  =================  ===================
-WNS                   -0.44 ns     -0.74 ns           +0.01 ns
-TNS                   -0.44 ns     -4.53 ns           0.00 ns
-lockup latches        3            4                  4
-utilization           52.4%        52.4%              52.4%
-====================  ===========  =================  ===================
+====================  ============  =================  ===================
+WNS                   -0.44 ns      -0.74 ns           +0.01 ns
+TNS                   -0.44 ns      -4.53 ns           0.00 ns
+lockup latches        3             4                  4
+utilization           52.4%         52.4%              52.4%
+====================  ============  =================  ===================
 
 Not run: clock tree synthesis, global and detailed routing, hold at the fast corner. The worst remaining
 endpoints are the tree SRAM's read data into the engine's access register (+0.01 ns) and the tree walk into
