@@ -3,6 +3,7 @@ package sdu_model_pkg;
 
   localparam int LINE_PIXELS = 64;
   localparam int LONGEST_LINE = 66;
+  localparam int FIFO_WORDS = 128;
   localparam int CROP_SIDE = 32;
   localparam int HEADER_BYTES = 12;
   localparam int CROP_BYTES = 2048;
@@ -86,6 +87,20 @@ package sdu_model_pkg;
     endfunction
   endclass
 
+  // A committed line's words in the FIFO and the times, early and late, at which the emitter reaches them
+  class sdu_held_line;
+    int column[$];
+    int runs;
+    real visible_early;
+    real visible_late;
+    real labeled_early;
+    real labeled_late;
+    real start_early;
+    real start_late;
+    real finish_early;
+    real finish_late;
+  endclass
+
   // West word stream to committed lines (interface, West pixel bus section)
   class sdu_receiver;
     localparam int DISCARD = 0;
@@ -108,7 +123,25 @@ package sdu_model_pkg;
     // bench's check of that rule fails
     bit broken_geometry;
 
+    // FIFO occupancy (specification, sections FIFO depth and Object labeler and pixel emitter). With judge_fill
+    // off every word is taken to fit, as where the bench cannot keep the release times within bounds.
+    bit judge_fill;
+    real core_ns;
+    real pixel_ns;
+    int column[$];
+    sdu_held_line held[$];
+    sdu_held_line last_line;
+    int fill_ambiguities;
+    string fill_ambiguity;
+    // Releases every word at once; only for showing that the bench's check of the FIFO fill fails
+    bit broken_release;
+
     function new();
+      judge_fill = 1'b0;
+      core_ns = 7.2727;
+      pixel_ns = 10.0;
+      fill_ambiguities = 0;
+      broken_release = 1'b0;
       broken_geometry = 1'b0;
       lost_lines = 0;
       malformed_runs = 0;
@@ -125,10 +158,14 @@ package sdu_model_pkg;
       last_end = -2;
       building = null;
       run = null;
+      column.delete();
+      held.delete();
+      last_line = null;
     endfunction
 
     function void start_line();
       building = new();
+      column.delete();
       words = 0;
       last_end = -2;
       state = HEADER;
@@ -137,10 +174,102 @@ package sdu_model_pkg;
     function void lose(bit ended);
       lost_lines++;
       building = null;
+      column.delete();
       if (ended)
         start_line();
       else
         state = DISCARD;
+    endfunction
+
+    // A pixel word of column c is passed when the emitter sends x = c and the END when the line ends (column
+    // LINE_PIXELS). A header (column -1 - x) is passed by the time its run starts, and may go as early as its
+    // line's start. The write side sees a release up to four pixel periods and three core cycles late.
+    function real release_early(sdu_held_line line, int c);
+      if (c >= LINE_PIXELS)
+        return line.finish_early;
+      if (c < 0)
+        return line.start_early;
+      return line.start_early + c * core_ns;
+    endfunction
+
+    function real release_late(sdu_held_line line, int c);
+      real lag;
+      lag = 4.0 * pixel_ns + 3.0 * core_ns;
+      if (c >= LINE_PIXELS)
+        return line.finish_late >= NEVER ? NEVER : line.finish_late + lag;
+      if (c < 0)
+        return line.start_late + (-1 - c) * core_ns + lag;
+      return line.start_late + c * core_ns + lag;
+    endfunction
+
+    // Whether a word launched at edge_ns fits. It is judged two pixel periods later, after capture and parse.
+    function bit fits(real edge_ns);
+      int low;
+      int high;
+      if (!judge_fill)
+        return 1'b1;
+      low = column.size();
+      high = column.size();
+      foreach (held[i])
+        foreach (held[i].column[j]) begin
+          if (!broken_release && release_early(held[i], held[i].column[j]) > edge_ns + 2.0 * pixel_ns)
+            low++;
+          if (!broken_release && release_late(held[i], held[i].column[j]) > edge_ns)
+            high++;
+        end
+      if (high < FIFO_WORDS)
+        return 1'b1;
+      if (low >= FIFO_WORDS)
+        return 1'b0;
+      fill_ambiguities++;
+      fill_ambiguity = $sformatf("the FIFO holds %0d to %0d words when the word at %0.3f ns arrives", low, high, edge_ns);
+      return 1'b1;
+    endfunction
+
+    // Emission bounds of a committed line. Visibility takes 8 pixel periods and up to 3 core cycles more,
+    // labeling a line of few runs under 20 cycles (else the 64-cycle budget) once the line before is labeled and
+    // in emission, and the line before ends only once this one is labeled.
+    function void hold_line(real end_ns, int run_count);
+      sdu_held_line line;
+      real budget;
+      line = new();
+      line.column = column;
+      line.runs = run_count;
+      line.visible_early = end_ns + 8.0 * pixel_ns;
+      line.visible_late = end_ns + 8.0 * pixel_ns + 3.0 * core_ns;
+      budget = (run_count <= 2 && (last_line == null || last_line.runs <= 2)) ? 20.0 : 64.0;
+      line.labeled_early = line.visible_early + core_ns;
+      line.labeled_late = line.visible_late;
+      if (last_line != null) begin
+        if (last_line.labeled_early + core_ns > line.labeled_early)
+          line.labeled_early = last_line.labeled_early + core_ns;
+        if (last_line.labeled_late > line.labeled_late)
+          line.labeled_late = last_line.labeled_late;
+        if (last_line.start_late > line.labeled_late)
+          line.labeled_late = last_line.start_late;
+      end
+      line.labeled_late += budget * core_ns;
+      line.start_early = line.labeled_early;
+      line.start_late = line.labeled_late;
+      if (last_line != null) begin
+        last_line.finish_early = last_line.start_early + 63.0 * core_ns;
+        if (line.labeled_early > last_line.finish_early)
+          last_line.finish_early = line.labeled_early;
+        last_line.finish_late = last_line.start_late + 63.0 * core_ns;
+        if (line.labeled_late > last_line.finish_late)
+          last_line.finish_late = line.labeled_late;
+        if (last_line.finish_early + core_ns > line.start_early)
+          line.start_early = last_line.finish_early + core_ns;
+        if (last_line.finish_late + core_ns > line.start_late)
+          line.start_late = last_line.finish_late + core_ns;
+      end
+      line.finish_early = NEVER;
+      line.finish_late = NEVER;
+      while (held.size() > 0 && held[0] != last_line && held[0].finish_late + 1000.0 < end_ns)
+        void'(held.pop_front());
+      held.push_back(line);
+      last_line = line;
+      column.delete();
     endfunction
 
     function void put(bit [15:0] word, real edge_ns);
@@ -158,7 +287,13 @@ package sdu_model_pkg;
       end
       case (state)
         HEADER: begin
-          if (word == 16'h0000) begin
+          if (word == 16'h0000 && !fits(edge_ns)) begin
+            lose(1'b1);
+          end
+          else if (word == 16'h0000) begin
+            column.push_back(LINE_PIXELS);
+            if (judge_fill)
+              hold_line(edge_ns, building.runs.size());
             building.number = next_number;
             building.end_ns = edge_ns;
             next_number++;
@@ -179,7 +314,11 @@ package sdu_model_pkg;
               if (broken_geometry)
                 last_end = x + length - 1;
             end
+            else if (!fits(edge_ns)) begin
+              lose(1'b0);
+            end
             else begin
+              column.push_back(-1 - x);
               run = new();
               run.x = x;
               run.length = length;
@@ -191,9 +330,14 @@ package sdu_model_pkg;
           if (word == 16'h0000) begin
             lose(1'b1);
           end
+          else if (state == PIXELS && !fits(edge_ns)) begin
+            lose(1'b0);
+          end
           else begin
-            if (state == PIXELS)
+            if (state == PIXELS) begin
+              column.push_back(run.x + run.pixel.size());
               run.pixel.push_back(word);
+            end
             left--;
             if (left == 0) begin
               if (state == PIXELS) begin

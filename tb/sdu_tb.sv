@@ -2043,6 +2043,8 @@ module sdu_tb;
     if (irq !== 1'b0)
       fail("irq high after LOST_LINE was cleared");
 
+    fill_fifo_exactly();
+
     // empty lines back to back fill the FIFO: each is taken or counted lost, and good lines follow once it drains
     clear_counters();
     for (int n = 0; n < 200; n++)
@@ -2056,6 +2058,65 @@ module sdu_tb;
       fail($sformatf("a full FIFO: %0d lines taken and %0d lost of %0d", counter_read[COUNT_LINES],
                      counter_read[COUNT_LOST_LINES], receiver.lines - baseline[COUNT_LINES]));
     print_figure_decision();
+  endtask
+
+  // One-pixel lines at x = 0 sent back to back, far faster than the line rate, so that emission trails and
+  // frees three words at each line boundary. Between boundaries the FIFO holds a known count, and we fill it to
+  // exactly 128 words, then send a line whose END would be the 129th word and a line that again fills it exactly.
+  task automatic fill_fifo_exactly();
+    bit [15:0] words[$];
+    real first_ns;
+    int lost;
+    int lines;
+    clear_counters();
+    receiver.judge_fill = 1'b1;
+    receiver.fill_ambiguities = 0;
+    lost = receiver.lost_lines;
+    lines = receiver.lines;
+
+    // the emitter then waits at x = 63 of an empty line, with its END alone in the FIFO
+    west_line('{16'h0000}, $realtime + 50.0);
+    wait_west_idle();
+    wait_cycles(300);
+
+    // 137 words in 45 lines after the held END. Three line boundaries free 10 words, so the last END is the
+    // 128th word in the FIFO.
+    first_ns = pix_edge_at_or_after($realtime + 50.0);
+    for (int y = 0; y < 45; y++) begin
+      words = {header_word(0, (y == 0 || y == 44) ? 2 : 1), pixel_word(0, y, 12)};
+      if (y == 0 || y == 44)
+        words.push_back(pixel_word(1, y, 12));
+      words.push_back(16'h0000);
+      west_line(words, first_ns);
+    end
+
+    // The fourth boundary leaves 125 words, so the next line's END would be the 129th and the line is lost. The
+    // line after it fills the FIFO exactly again. They differ in area, so the record shows which one was kept.
+    words = {header_word(0, 2), pixel_word(0, 45, 12), pixel_word(1, 45, 12), 16'h0000};
+    west_line(words, first_ns + 1800.0);
+    wait_west_idle();
+    if (receiver.lost_lines - lost != 1 || receiver.lines - lines != 46)
+      fail($sformatf("bench: the FIFO fill case expects 46 lines taken and 1 lost, the model gives %0d and %0d",
+                     receiver.lines - lines, receiver.lost_lines - lost));
+    words = {header_word(0, 1), pixel_word(0, 46, 12), 16'h0000};
+    west_line(words, $realtime);
+    wait_west_idle();
+    if (receiver.lost_lines - lost != 1 || receiver.lines - lines != 47)
+      fail($sformatf("bench: the FIFO fill case expects 47 lines taken and 1 lost, the model gives %0d and %0d",
+                     receiver.lines - lines, receiver.lost_lines - lost));
+
+    // an empty line closes the column object once emission has caught up, so that its stamp is not held back
+    wait_until_ns(first_ns + 50.0 * 64.0 * period_ns);
+    align_to_clocks();
+    west_line('{16'h0000}, $realtime + 50.0);
+    drain(40000.0);
+    if (receiver.fill_ambiguities != 0)
+      fail($sformatf("stimulus depends on timing: %0s", receiver.fill_ambiguity));
+    receiver.judge_fill = 1'b0;
+    check_counters(12'hfff);
+    if (counter_read[COUNT_LOST_LINES] != 1)
+      fail($sformatf("the FIFO fill case: LOST_LINES reads %0d, expected 1", counter_read[COUNT_LOST_LINES]));
+    spi_write1(ADDRESS_IRQ_STATUS, 32'h04);
   endtask
 
   //==========================================================================================================
@@ -2583,6 +2644,9 @@ module sdu_tb;
     tree = new();
     receiver = new();
     receiver.broken_geometry = breaking("malformed_geometry");
+    receiver.broken_release = breaking("fifo_release");
+    receiver.core_ns = period_ns;
+    receiver.pixel_ns = pix_period_ns;
     scheduler = new();
     random = new(32'(seed) * 32'd2654435761 + 32'd12345);
     labeler = new(slots, tree);
