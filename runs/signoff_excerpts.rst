@@ -1,16 +1,16 @@
 Sign-off excerpts
 =================
 
-Lines from the sign-off command's reports, as the CI run of commit 2902213 printed them in a clean clone
-(5 minutes 21 seconds on 15 cores; the lock check reads N/A there because the clone has no locked folder
+Lines from the sign-off command's reports, as the CI run of commit 2a4a60a printed them in a clean clone
+(5 minutes 15 seconds on 15 cores; the lock check reads N/A there because the clone has no locked folder
 beside it, and passes in the working checkout).
 
-Function checks (``--only lock,design,bench,mutants``)::
+Function checks (``--only lock,design,bench,coverage,mutants``)::
 
   PASS  design       14 of 14 items passed, 1 s
-  PASS  bench        16 of 16 items passed, 29 s
-  OPEN  mutants      1 of 2 items passed, 198 s
-          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+  PASS  bench        16 of 16 items passed, 32 s
+  PASS  coverage     3 of 3 items passed, 33 s
+  PASS  mutants      2 of 2 items passed, 191 s
 
 Bench figures from the same command on commit 63d7d42::
 
