@@ -6,8 +6,11 @@ SRAM_SLOW_LIBS := $(foreach sram,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(sr
 STDCELL_SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TOOLS := gatesyn laypnr poppy eqcheck signoff
 
-# Place and route, for the layout steps of flow/flow.mk
+# Place and route, for the layout steps of flow/flow.mk, and the hooks that hold the
+# router's own commands
 PNR := laypnr
+PNR_HOOKS := ROUTED_REPAIR_TCL=tools/routed_repair.tcl ROUTE_CHECK_TCL=tools/route_check.tcl
+PNR_HOOK_FILES := tools/routed_repair.tcl tools/route_check.tcl
 
 # Synthesis
 # The netlist is rebuilt when SLOTS changes, through the file that records it.
@@ -15,7 +18,13 @@ $(SYNTH_DIR)/slots: FORCE
 	@mkdir -p $(@D)
 	@echo $(SLOTS) | cmp -s - $@ || echo $(SLOTS) > $@
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(SYNTH_SDC) $(SYNTH_DIR)/slots
+# It is also rebuilt when the content of its sources changes, not their dates.
+SYNTH_INPUTS = tools/synth.tcl $(RTL) $(SYNTH_SDC)
+$(SYNTH_DIR)/inputs.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) | cmp -s - $@ || sha256sum $(SYNTH_INPUTS) > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum $(SYNTH_DIR)/slots
 	@mkdir -p $(@D)
 	gatesyn tools/synth.tcl $(SLOTS) $(SYNTH_DIR) flat > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	tclsh tools/cell_counts.tcl $(SYNTH_DIR)/cells.rpt > $(SYNTH_DIR)/counts.rpt
@@ -23,7 +32,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(SYNTH_SDC) $(SYNTH_DIR)/slots
 	@cat $(SYNTH_DIR)/counts.rpt
 
 # Each unit of the core kept as a module, for its own cell count
-$(SYNTH_DIR)/units.rpt: tools/synth.tcl $(RTL) $(SYNTH_SDC) $(SYNTH_DIR)/slots
+$(SYNTH_DIR)/units.rpt: $(SYNTH_DIR)/inputs.sum $(SYNTH_DIR)/slots
 	@mkdir -p $(@D)
 	gatesyn tools/synth.tcl $(SLOTS) $(SYNTH_DIR) units > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
 	tclsh tools/cell_counts.tcl $(SYNTH_DIR)/units_cells.rpt > $@
@@ -72,3 +81,42 @@ reset-unknowns-fault:
 	echo "reset-unknowns-fault: PASS: the check caught the fault"
 
 .PHONY: reset-unknowns reset-unknowns-fault
+
+# Scan shift simulation through every chain of a netlist
+SCAN_NETLIST ?= build/pnr/final.v
+SCAN_DIR ?= build/scan
+SCAN_THREADS ?= 2
+SCAN_SHIFT_FILES := tools/scan_shift.sh tools/logic_netlist.tcl scripts/scan_chains.tcl \
+  tests/cases/scan_shift_tb.sv tests/cases/scan_shift_cells.sv
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_SHIFT_FILES)
+	bash tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_DIR)/shift $(SCAN_THREADS)
+
+# The same check on copies with one chain broken, which must fail that chain and pass the others
+# A cut link must be found by the netlist walk, and a flop that loads its functional input by the
+# simulation. A run that fails for another reason fails this target too.
+SCAN_SHIFT_CASES := link:1 enable:2
+
+scan-shift-case: $(SCAN_NETLIST) $(SCAN_SHIFT_FILES) tests/cases/scan_shift_broken_chain.tcl
+	@for case in $(SCAN_SHIFT_CASES); do \
+	  kind=$${case%:*}; \
+	  chain=$${case#*:}; \
+	  folder=$(SCAN_DIR)/case_$$kind; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder; \
+	  tclsh tests/cases/scan_shift_broken_chain.tcl $(SCAN_NETLIST) $$folder/netlist.v $$kind $$chain || exit 1; \
+	  bash tools/scan_shift.sh $$folder/netlist.v $$folder/check $(SCAN_THREADS) > $$folder/check.log 2>&1; \
+	  status=$$?; \
+	  cat $$folder/check.log; \
+	  if [ $$status -eq 0 ]; then echo "scan-shift-case: FAIL: the check passed with a broken chain $$chain"; exit 1; fi; \
+	  grep -qE "^FAIL scan_shift chain $$chain: " $$folder/check.log || \
+	    { echo "scan-shift-case: FAIL: no FAIL line for chain $$chain"; exit 1; }; \
+	  for other in 0 1 2 3; do \
+	    if [ $$other != $$chain ] && ! grep -qE "^PASS scan_shift chain $$other: " $$folder/check.log; then \
+	      echo "scan-shift-case: FAIL: chain $$other did not pass beside the broken chain $$chain"; exit 1; \
+	    fi; \
+	  done; \
+	  echo "scan-shift-case: PASS: the check caught the $$kind fault on chain $$chain"; \
+	done
+
+.PHONY: scan-shift scan-shift-case
