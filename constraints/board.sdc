@@ -21,10 +21,13 @@ set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Asynchronous pins
-# drop_phase and rst_n are asynchronous to every clock and reach only synchronizers, reset pins and the
-# reset bypass of test mode. The bound keeps the pad-to-register delay within one core period, and no
-# hold check applies to a signal with no clock.
-set asynchronous_inputs [get_ports {drop_phase rst_n}]
+# drop_phase and rst_n are asynchronous to every clock and reach only synchronizers and reset pins. The
+# bound keeps the pad-to-register delay within one core period, and no hold check applies to a signal
+# with no clock. Scan shift names its own list, since there rst_n is a tester input.
+if {![info exists asynchronous_names]} {
+  set asynchronous_names {drop_phase rst_n}
+}
+set asynchronous_inputs [get_ports $asynchronous_names]
 set_max_delay 7.0 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 # irq is a level that the host samples with a clock of its own, so it only needs a bounded delay.

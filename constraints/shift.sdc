@@ -15,6 +15,11 @@ create_generated_clock -name ebus_clk -source [get_ports clk] -divide_by 1 [get_
 # between the clock trees that test mode joins included.
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds rst_n high while it shifts and captures, since in test mode rst_n reaches every reset
+# pin through the bypass of the reset synchronizers and would clear the chains. Only drop_phase stays
+# asynchronous.
+set_case_analysis 1 [get_ports rst_n]
+set asynchronous_names {drop_phase}
 source [file join [file dirname [info script]] board.sdc]
 
 # Tester budgets

@@ -1,6 +1,11 @@
 # Settings, libraries and design queries shared by the layout steps
 
-set_thread_count 8
+# Eight threads by default; a trial beside another run may pin fewer
+set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
 
 set kit $::env(KIT_DIR)
 set build $::env(PNR_DIR)
@@ -12,25 +17,63 @@ set sram_masters {
   RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 
-# Slow corner only, where placement is judged
-read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+# Corners and modes
+# Placement and the tree are judged at the slow corner alone. The routing steps set
+# corners to {slow fast} before they source this file, so that hold is repaired where it
+# is tightest. The steps after detailed routing also set modes, the constraint files of
+# each mode, and then time every mode at every corner as a scene of its own.
+if {![info exists corners]} {
+  set corners {slow}
+}
+if {![info exists modes]} {
+  set modes {}
+}
+set corner_files {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+if {[llength $corners] > 1 && [llength $modes] == 0} {
+  define_corners {*}$corners
+}
 
 # The SRAMs' views give A_DOUT a capacitance limit of 6.4e-14 in picofarads, which no
 # cell meets. Their load tables end at 0.064 pF, the limit meant, so we read a run-time
 # copy with that value, and repair does not buffer every read data pin in vain.
 file mkdir $build/lib
-foreach master $sram_masters {
-  set channel [open $kit/lib/${master}_slow_1p08V_125C.lib]
-  set text [read $channel]
-  close $channel
-  if {[regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text] == 0} {
-    error "$master: no read data capacitance limit to mend"
+foreach corner $corners {
+  lassign [dict get $corner_files $corner] stdcell_view io_view sram_suffix
+  set corner_option {}
+  if {[llength $corners] > 1 && [llength $modes] == 0} {
+    set corner_option [list -corner $corner]
   }
-  set channel [open $build/lib/${master}_slow_1p08V_125C.lib w]
-  puts -nonewline $channel $text
-  close $channel
-  read_liberty $build/lib/${master}_slow_1p08V_125C.lib
+  set corner_libraries($corner) [list $kit/lib/$stdcell_view.lib $kit/lib/$io_view.lib]
+  read_liberty {*}$corner_option $kit/lib/$stdcell_view.lib
+  read_liberty {*}$corner_option $kit/lib/$io_view.lib
+  foreach master $sram_masters {
+    set channel [open $kit/lib/${master}_$sram_suffix.lib]
+    set text [read $channel]
+    close $channel
+    if {[regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text] == 0} {
+      error "$master: no read data capacitance limit to mend"
+    }
+    set channel [open $build/lib/${master}_$sram_suffix.lib w]
+    puts -nonewline $channel $text
+    close $channel
+    read_liberty {*}$corner_option $build/lib/${master}_$sram_suffix.lib
+    lappend corner_libraries($corner) $build/lib/${master}_$sram_suffix.lib
+  }
+}
+
+# Constraints of each mode and a scene for each mode and corner, once the design is read
+proc read_mode_constraints {} {
+  foreach {mode sdc} $::modes {
+    read_sdc -mode $mode $sdc
+  }
+  foreach {mode sdc} $::modes {
+    foreach corner $::corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $::corner_libraries($corner)
+    }
+  }
 }
 
 # Pad of a port, found through the port's net
@@ -53,8 +96,8 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Utilization as the floorplan counts it: standard cells over the core less the SRAMs
-# and their halos
+# Utilization as the floorplan counts it: standard cells without fill and decap over the
+# core less the SRAMs and their halos
 proc report_utilization {} {
   set core [$::block getCoreArea]
   set free [expr {double([$core dx]) * [$core dy]}]
@@ -69,7 +112,8 @@ proc report_utilization {} {
       set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
       set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
       set free [expr {$free - double($x1 - $x0) * ($y1 - $y0)}]
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && ![string match sg13g2_fill_* [$master getName]] &&
+              ![string match sg13g2_decap_* [$master getName]]} {
       set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
     }
   }

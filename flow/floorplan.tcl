@@ -21,7 +21,7 @@ set dbu [$block getDbUnitsPerMicron]
 # of SLOTS = 6 with their 10 um halos take 0.89 mm2. The synthesized netlist has 1.22 mm2 of
 # cells, and scan flops, tie cells, repair and spare groups bring that to about 1.52 mm2 after
 # placement, which needs 1.52 / 0.52 = 2.92 mm2 beside the SRAMs. So the core takes 3.8 mm2,
-# here 1,950 by 1,950 um. The SRAM column, about 1,380 um tall with its channels, stands at
+# here 1,950 by 1,950 um. The SRAM column, about 1,670 um tall with its channels, stands at
 # the south end, and the rows above it hold the register port.
 set core_width 1950.0
 set core_height 1950.0

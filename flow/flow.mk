@@ -5,33 +5,61 @@ KIT_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_DIR ?= build/pnr
 NETLIST ?= build/synth/sdu_chip.v
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+BIST_SDC ?= constraints/bist.sdc
 OPENROAD ?= openroad
 
-LAYOUT_ENV = KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(FUNC_SDC)
+LAYOUT_ENV = KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BIST_SDC=$(BIST_SDC) \
+  $(PNR_HOOKS)
 
-FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
-  flow/scan.tcl flow/power.tcl
-PLACE_SCRIPTS = flow/common.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
+# Inputs of each step
+CONSTRAINTS = $(FUNC_SDC) $(sort $(wildcard constraints/*.sdc))
+FLOORPLAN_INPUTS = flow/common.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan.tcl \
+  flow/power.tcl
+PLACE_INPUTS = flow/common.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(CONSTRAINTS)
+CTS_INPUTS = flow/common.tcl flow/cts.tcl $(CONSTRAINTS)
+GROUTE_INPUTS = flow/common.tcl flow/route.tcl $(CONSTRAINTS)
+ROUTED_INPUTS = flow/common.tcl flow/droute.tcl $(PNR_HOOK_FILES) $(CONSTRAINTS)
+FINAL_INPUTS = flow/common.tcl flow/finish.tcl $(PNR_HOOK_FILES) $(CONSTRAINTS)
 
-.PHONY: floorplan place cts groute place-picture check-floorplan check-floorplan-case
+# A step runs again when the content of its inputs changes, not their dates, so that a
+# new checkout over an old build folder redoes only what changed. Each step's inputs
+# have a checksum file, which is rewritten only when the sums differ.
+STEP_SUMS = $(PNR_DIR)/sums
+$(STEP_SUMS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) | cmp -s - $@ || \
+	  sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@
+
+.PHONY: floorplan place cts groute routed final place-picture check-floorplan check-floorplan-case
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 cts: $(PNR_DIR)/cts.odb
 groute: $(PNR_DIR)/groute.odb
+routed: $(PNR_DIR)/routed.odb
+final: $(PNR_DIR)/final.odb
 
-$(PNR_DIR)/floorplan.odb: $(FLOORPLAN_SCRIPTS) $(NETLIST)
+$(PNR_DIR)/floorplan.odb: $(STEP_SUMS)/floorplan.sum $(NETLIST)
 	mkdir -p $(PNR_DIR)
 	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb $(PLACE_SCRIPTS) $(FUNC_SDC) $(wildcard constraints/*.sdc)
+$(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb $(STEP_SUMS)/place.sum
 	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/place.log flow/place.tcl
 
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb flow/common.tcl flow/cts.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc)
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb $(STEP_SUMS)/cts.sum
 	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/cts.log flow/cts.tcl
 
-$(PNR_DIR)/groute.odb: $(PNR_DIR)/cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc)
+$(PNR_DIR)/groute.odb: $(PNR_DIR)/cts.odb $(STEP_SUMS)/groute.sum
 	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/groute.log flow/route.tcl
+
+# Decap, detailed routing and repair on extracted wires
+$(PNR_DIR)/routed.odb: $(PNR_DIR)/groute.odb $(STEP_SUMS)/routed.sum
+	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/droute.log flow/droute.tcl
+
+# Repair in scan shift, fillers and the last checks
+$(PNR_DIR)/final.odb: $(PNR_DIR)/routed.odb $(STEP_SUMS)/final.sum
+	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/finish.log flow/finish.tcl
 
 # The picture is drawn by the open tool from the placed DEF
 place-picture: runs/layout_place.png

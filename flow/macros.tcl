@@ -20,17 +20,18 @@ if {[llength $tree_memory] != 1 || [llength $moment_memories] != 2 || [llength $
 # Stack from the south
 # Each entry is the space below the SRAM and its orientation. Pins lie on the bottom
 # edge in R0, so MX turns them north. The tree faces north into a 50 um channel, the
-# moment SRAMs share a 60 um channel and each bank pair an 80 um one. Back-to-back SRAMs
-# stand 20 um apart, which their halos fill, so no rows lie between them.
+# moment SRAMs share a 130 um channel and each bank pair a 150 um one. Back-to-back SRAMs
+# stand 20 um apart, which their halos fill, so no rows lie between them. At 60 and 80 um
+# the global routes overflowed at the channels' west mouths by up to a third.
 set halo 10.0
 set stack {}
 lappend stack [list $tree_memory $halo MX]
 lappend stack [list [lindex $moment_memories 0] 50.0 MX]
-lappend stack [list [lindex $moment_memories 1] 60.0 R0]
+lappend stack [list [lindex $moment_memories 1] 130.0 R0]
 foreach {lower upper} $bank_memories {
   lappend stack [list $lower 20.0 MX]
   if {$upper ne ""} {
-    lappend stack [list $upper 80.0 R0]
+    lappend stack [list $upper 150.0 R0]
   }
 }
 

@@ -21,10 +21,13 @@ set pad_order(east) {
 set pad_order(north) {
   VDD spi_csn spi_sclk IOVSS spi_mosi spi_miso IOVDD irq VSS
 }
+# The core clock enters at the south side's east end, next to the sort outputs on the
+# east side, since the sort pulses are timed from the clock pad through the registers to
+# their pads. From the middle of the south side that branch was 1.3 mm long.
 set pad_order(south) {
   scan_in[0] scan_in[1] VSS scan_in[2] scan_in[3] test_mode
-  VDD clk VSS rst_n scan_en
-  scan_out[0] scan_out[1] VDD scan_out[2] scan_out[3]
+  VDD rst_n VSS scan_en
+  scan_out[0] scan_out[1] VDD scan_out[2] scan_out[3] clk
 }
 
 set supply_master(VDD) sg13g2_IOPadVdd

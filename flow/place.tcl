@@ -14,6 +14,27 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_IOPad*}
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 
+# Keep-outs beside the SRAM column
+# Cells east of the column reach the logic only through the channels between SRAMs, so
+# every net of theirs crosses both mouths of a channel. The strip between the column and
+# the core's east edge is therefore kept free of cells along the column's height, and
+# serves the east pads' wires alone.
+set core_box [$block getCoreArea]
+set column_x0 {}
+set column_x1 {}
+set column_y0 {}
+set column_y1 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set column_x0 [expr {$column_x0 eq "" ? [$box xMin] : min($column_x0, [$box xMin])}]
+    set column_x1 [expr {$column_x1 eq "" ? [$box xMax] : max($column_x1, [$box xMax])}]
+    set column_y0 [expr {$column_y0 eq "" ? [$box yMin] : min($column_y0, [$box yMin])}]
+    set column_y1 [expr {$column_y1 eq "" ? [$box yMax] : max($column_y1, [$box yMax])}]
+  }
+}
+odb::dbBlockage_create $block $column_x1 $column_y0 [$core_box xMax] $column_y1
+
 # Constants of the netlist
 insert_tiecells sg13g2_tielo/L_LO
 insert_tiecells sg13g2_tiehi/L_HI

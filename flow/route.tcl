@@ -1,5 +1,6 @@
 # Global routing of sdu_chip
 
+set corners {slow fast}
 source [file join [file dirname [info script]] common.tcl]
 read_db $build/cts.odb
 set block [ord::get_db_block]

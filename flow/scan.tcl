@@ -216,6 +216,7 @@ proc stitch_scan_chains {} {
   set test_mode [pad_core_net test_mode p2c]
   set tie_high_master [$db findMaster sg13g2_tiehi]
   set lockup_master [$db findMaster sg13g2_dllrq_1]
+  set input_latch_master [$db findMaster sg13g2_dlhq_1]
   set gate_master [$db findMaster sg13g2_and2_1]
   set lockups 0
   for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
@@ -223,7 +224,18 @@ proc stitch_scan_chains {} {
     set previous ""
     foreach inst [lindex $chains $chain] {
       [$inst findITerm SCE] connect $scan_enable
-      if {$previous ne "" && $tree_of($previous) ne $tree_of($inst)} {
+      if {$previous eq ""} {
+        set name scan_lockup_${chain}_in
+        set latch [odb::dbInst_create $::block $input_latch_master $name]
+        set latched [odb::dbNet_create $::block ${name}_q]
+        [$latch findITerm D] connect $data
+        [$latch findITerm GATE] connect [[$inst findITerm CLK] getNet]
+        [$latch findITerm Q] connect $latched
+        lassign [location $inst] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        set data $latched
+      } elseif {$tree_of($previous) ne $tree_of($inst)} {
         set name scan_lockup_${chain}_$lockups
         set latch [odb::dbInst_create $::block $lockup_master $name]
         set tie [odb::dbInst_create $::block $tie_high_master ${name}_tie]
@@ -266,7 +278,7 @@ proc stitch_scan_chains {} {
     $gate setPlacementStatus PLACED
     puts "scan chain $chain: [llength [lindex $chains $chain]] flops, ends at [$previous getName]"
   }
-  puts "lockup latches: $lockups"
+  puts "lockup latches: $lockups between trees, $::scan_chain_count at the chains' inputs"
 }
 
 # The old scan_out net goes, with a tie cell or buffer that drove only the pad

@@ -170,14 +170,14 @@ result pin_sides [expr {$ports == 52 && [llength $wrong] == 0 && $supply_ok}] \
 
 # Macro orientation
 # From the south come the tree SRAM (MX), the two moment SRAMs (MX, R0) and the bank
-# pairs (MX, R0). Pins face the 50, 60 and 80 um channels, and back-to-back SRAMs stand
+# pairs (MX, R0). Pins face the 50, 130 and 150 um channels, and back-to-back SRAMs stand
 # 20 um apart, all in one column with a common west edge.
 set column [lsort -command {apply {{a b} {
   expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
 }}} $macros]
 set expected_kinds {256x48 64x64 64x64}
 set expected_orients {MX MX R0}
-set expected_gaps {50 60}
+set expected_gaps {50 130}
 for {set i 3} {$i < [llength $column]} {incr i} {
   lappend expected_kinds 256x64
   if {($i - 3) % 2 == 0} {
@@ -185,7 +185,7 @@ for {set i 3} {$i < [llength $column]} {incr i} {
     lappend expected_gaps 20
   } else {
     lappend expected_orients R0
-    lappend expected_gaps 80
+    lappend expected_gaps 150
   }
 }
 set problems {}
@@ -324,7 +324,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     if {$next eq "NULL"} {
       foreach iterm $loads {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+        if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] getName] in {sg13g2_dllrq_1 sg13g2_dlhq_1}} {
           set next [[$inst findITerm Q] getNet]
           incr lockups
           break

@@ -2,10 +2,14 @@
 include = "signoff/sdu_chip.limits.toml"
 design = "design.json"
 
+# The layout under judgement; -D layout=build/pnr/groute judges an earlier stage's database
+[vars]
+layout = "build/pnr/final"
+
 [files]
 synth = "build/synth/sdu_chip.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # The kit's views with its pads and bond pads, as the layout is made from them
 [platform]
@@ -119,11 +123,6 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the chip reset, released through a two-flop synchronizer in each clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester changes rst_n with clk stopped"
 
 # Scan
 [[inserted]]
@@ -143,4 +142,4 @@ to_ns = "power_to_ns"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a lockup latch, open while the launching clock is low, sits wherever a scan chain passes from one clock tree to another"
+reason = "a lockup latch, open while the launching clock is low, sits wherever a scan chain passes from one clock tree to another, and one open while the first flop's clock is high takes each scan input, so that scan_in changing at the clock edge at the pad is sampled a period later"
