@@ -21,10 +21,12 @@ CI_FLOW_TARGET ?= place
 FLOORPLAN_CHECK_TARGET ?= check-floorplan
 
 # The project's own checks that make signoff runs after the sign-off command; other includes add theirs
-SIGNOFF_CHECKS ?= $(FLOORPLAN_CHECK_TARGET) reset-unknowns
+SIGNOFF_CHECKS ?= $(FLOORPLAN_CHECK_TARGET) reset-unknowns scan-shift check-supply check-cells \
+  check-floorplan-case reset-unknowns-fault scan-shift-case check-supply-case check-cells-case
 
--include flow/flow.mk
 include tools/tools.mk
+-include flow/flow.mk
+-include scripts/checks.mk
 
 .DEFAULT_GOAL := synth
 
