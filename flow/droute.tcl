@@ -24,8 +24,11 @@ write_db $build/droute.odb
 # the pad at the slow corner, while the tester may change scan_en and scan_in at the edge,
 # so hold into each chain's first flop and every scan enable pin needs that much delay.
 # Repaired in shift alone, that delay broke the functional budgets of the same paths.
-# Hold keeps a margin of 0.05 ns.
-set hold_margin 0.05
+# Sign-off extracts with the capacitance 12% over nominal at the slow corner and 12% under
+# at the fast one, where this step takes it nominal. Its first run found setup 0.05 ns
+# and hold 0.003 ns worse than this step, so the margins are 0.1 and 0.08 ns.
+set setup_margin 0.1
+set hold_margin 0.08
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   source $::env(ROUTED_REPAIR_TCL)
 }

@@ -63,6 +63,11 @@ model = ["tb/sram_model_core.sv", "tb/sram_model_64x64.sv"]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["tb/sram_model_core.sv", "tb/sram_model_256x48.sv"]
 
+# The sort output registers take clk straight from its pad, ahead of the core tree
+[[timing.offset]]
+name = ["u_core.u_scheduler.sort_out*"]
+reason = "the sort output registers hang on a branch from the clock pad, so that each pulse's clock-to-pin delay stays within one core period, as the sort_out budget asks"
+
 # Output pads drive the board
 [[timing.macro_pin]]
 name = [
@@ -124,6 +129,14 @@ modes = ["func", "bist"]
 reason = "the chip reset, released through a two-flop synchronizer in each clock"
 
 
+# Scan inputs reach only the latch at the head of each chain, whose output feeds only a scan data pin
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["scan_lockup_*_in"]
+modes = ["func", "bist"]
+reason = "scan_in reaches only the latch at the head of its chain, whose output feeds only the first flop's scan data pin, which scan_en = 0 leaves unread in these modes"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -143,3 +156,21 @@ to_ns = "power_to_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch, open while the launching clock is low, sits wherever a scan chain passes from one clock tree to another, and one open while the first flop's clock is high takes each scan input, so that scan_in changing at the clock edge at the pad is sampled a period later"
+
+# The outline frozen with the RTL: a 1,950 by 1,947 um core for 52% utilization of the area that the
+# SRAMs and their halos leave, inside the 2,681 um pad ring
+[[goal]]
+figure = "die_width_um"
+max = 2681.0
+
+[[goal]]
+figure = "die_height_um"
+max = 2681.0
+
+[[goal]]
+figure = "core_width_um"
+max = 1950.3
+
+[[goal]]
+figure = "core_height_um"
+max = 1946.8
