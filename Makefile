@@ -26,7 +26,9 @@ SIGNOFF_CHECKS ?= $(FLOORPLAN_CHECK_TARGET) reset-unknowns scan-shift check-supp
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/gds.mk
 -include scripts/checks.mk
+-include scripts/reports.mk
 
 .DEFAULT_GOAL := synth
 
