@@ -1,0 +1,49 @@
+# Clock report and pictures of the layout, included by the top Makefile
+# The place-and-route command, $(PNR), comes from the tools' make include.
+
+KIT_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_DIR ?= build/pnr
+FUNC_SDC ?= constraints/func.sdc
+OPENROAD ?= openroad
+PYTHON ?= python3
+REPORT_THREADS ?= 2
+
+.PHONY: clock-report congestion-picture layout-picture
+
+# Insertion delay and skew of every clock
+# Each corner is timed in a session of its own, as sign-off does.
+CLOCK_DB ?= $(PNR_DIR)/final.odb
+CLOCK_DIR ?= build/clocks
+CLOCK_CORNERS := slow fast
+CLOCK_REPORTS := $(CLOCK_CORNERS:%=clock-report-%)
+
+clock-report: $(CLOCK_REPORTS)
+	@grep -hE '^clock [^ ]+ [a-z]+:' $(CLOCK_CORNERS:%=$(CLOCK_DIR)/clock_%.rpt)
+
+.PHONY: $(CLOCK_REPORTS)
+$(CLOCK_REPORTS): clock-report-%:
+	mkdir -p $(CLOCK_DIR)/$*
+	CORNER=$* LAYOUT_DB=$(CLOCK_DB) SDC=$(FUNC_SDC) FLOW_DIR=flow KIT_DIR=$(KIT_DIR) PNR_DIR=$(CLOCK_DIR)/$* \
+	  THREADS=$(REPORT_THREADS) CLOCK_REPORT=$(CLOCK_DIR)/clock_$*.rpt \
+	  $(PNR) -exit -log $(CLOCK_DIR)/clock_$*.log scripts/clock_report.tcl
+
+# Overflowing gcells of global routing over the floorplan
+CONGESTION_REPORT ?= $(PNR_DIR)/groute_congestion.rpt
+CONGESTION_DEF ?= $(PNR_DIR)/groute.def
+CONGESTION_PICTURE ?= runs/groute_congestion.png
+
+congestion-picture:
+	mkdir -p $(dir $(CONGESTION_PICTURE))
+	$(PYTHON) scripts/congestion_picture.py --report $(CONGESTION_REPORT) --def $(CONGESTION_DEF) \
+	  --lef-dir $(KIT_DIR)/lef --out $(CONGESTION_PICTURE)
+
+# The routed layout, drawn by the open tool
+LAYOUT_PICTURE ?= runs/layout_final.png
+
+layout-picture:
+	@test -f $(PNR_DIR)/final.def || { echo "layout-picture: no layout $(PNR_DIR)/final.def"; exit 1; }
+	mkdir -p $(dir $(LAYOUT_PICTURE))
+	rm -f $(LAYOUT_PICTURE)
+	KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(PNR_DIR)/final.def PICTURE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(REPORT_THREADS) -gui -exit flow/picture_final.tcl
+	@test -f $(LAYOUT_PICTURE) || { echo "layout-picture: no picture was written"; exit 1; }
