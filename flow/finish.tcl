@@ -12,6 +12,18 @@ source $kit/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_IOPad*}
 
+# Last repair
+# A second round on extracted wires takes up what sign-off reads worse than the repair
+# before: its capacitance lies 12% off nominal at both corners, and the first sign-off run
+# left ten pixel inputs 0.04 ns short of hold in shift at the fast corner and the tree
+# SRAM's address 0.007 ns short of setup. It runs ahead of decap, since with decap in
+# place the repair's legalization found gaps that no filler fits.
+set setup_margin 0.15
+set hold_margin 0.15
+if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
+  source $::env(ROUTED_REPAIR_TCL)
+}
+
 # Standard-cell area, without fill and decap
 proc cell_area {pattern} {
   set area 0.0
