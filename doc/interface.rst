@@ -819,4 +819,10 @@ Test mode
 In operation ``test_mode``, ``scan_en`` and ``scan_in`` are tied low and ``scan_out`` is low. With
 ``test_mode`` at 1 all domains run on ``clk``, the east divider is bypassed, ``rst_n`` acts directly on
 all flops, and ``spi_csn`` and PIXEL_RESET reset nothing. ``scan_en`` at 1 shifts the four chains from
-``scan_in`` to ``scan_out`` at up to 25 MHz, and at 0 captures.
+``scan_in`` to ``scan_out`` at up to 25 MHz, and at 0 captures. The tester holds ``rst_n`` high while it
+shifts and captures, since ``rst_n`` would clear the chains. It changes ``scan_in`` and ``scan_en`` within
+40% of the period after the rising edge of ``clk``. Each chain begins with a latch that is open while
+``clk`` is high at its first flop, so a new ``scan_in`` bit is taken at the next rising edge, and a
+change at the edge itself is never taken early. ``scan_out`` changes after each rising edge and is
+sampled before the next one. A chain of N flops gives back each bit N rising edges after it was
+taken.

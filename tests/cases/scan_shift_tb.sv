@@ -8,6 +8,7 @@ module scan_shift_tb;
   localparam int CHECKED_BITS = 1024;
   localparam int LONG_RUN = 64;
   localparam real CLOCK_HALF_NS = 20.0;
+  localparam real TESTER_DELAY_NS = 10.0;
   localparam real PIXEL_HALF_NS = 5.0;
   localparam real SPI_HALF_NS = 25.0;
 
@@ -205,12 +206,17 @@ module scan_shift_tb;
     end
 
     // Shift
-    // scan_out is sampled and scan_in changed at the falling edge, half a period from either rising edge.
+    // scan_in changes a quarter period after the rising edge, within the tester's 40% of the period,
+    // while the latch at the head of each chain is open. scan_out is sampled at the falling edge.
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge clk);
+      #(TESTER_DELAY_NS);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = sent[chain][cycle];
+      end
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain][cycle] = scan_out[chain];
-        scan_in[chain] = sent[chain][cycle];
       end
     end
 
