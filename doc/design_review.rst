@@ -112,7 +112,7 @@ reset_sweep, registers, and bist with +sram_fault), or the flow check, that hold
      - In test mode all reset sources but ``rst_n`` are masked.
      - Scan shift through all chains with ``spi_csn`` high and patterns that move ones through the reset
        bit.
-     - scan shift simulation, not yet written
+     - ``make scan-shift`` on the final netlist, all four chains pass
    * - R11
      - minor
      - A pulse of one drop period that starts two cycles before a ``drop_phase`` edge lasts 14.5 ns, and
@@ -207,11 +207,12 @@ reset_sweep, registers, and bist with +sram_fault), or the flow check, that hold
        pixel and SPI domains joined on ``clk``, was timed in no mode, and hold between those trees was
        not repaired.
      - The shift-mode constraints leave scan_en free at the 40 ns period, so capture paths across the
-       joined trees are timed and hold-repaired.
-     - Shift-mode setup and hold at both corners, and the scan shift simulation. The constraints leave
-       scan_en free, but they have not yet been run through a whole sign-off, and the scan shift
-       simulation is not yet written.
-     - sign-off timing in mode ``shift``, not yet run
+       joined trees are timed, and the repair on extracted wires works on func, bist and shift at both
+       corners together. Each chain starts with a latch open while its first flop's clock is high.
+     - Shift-mode setup and hold at both corners, and the scan shift simulation. The first whole
+       sign-off met shift setup at every corner and hold but at ten pixel inputs at the fast corner
+       (-0.043 ns, listed in the pending file).
+     - sign-off timing in mode ``shift``, ``make scan-shift``
    * - L1
      - serious
      - The latency bound assumed that the pixel emitter trails by at most one line. With line starts every

@@ -1,9 +1,10 @@
 Run table
 =========
 
-Placed runs of ``sdu_chip`` at the slow corner (slow_1p08V_125C), with scan flops stitched, the SDC's 5%
-derates and 0.22 ns setup uncertainty, ideal clocks and placement parasitics. No run has reached clock tree
-synthesis or routing except cts_groute, so hold, overflow and DRC columns are mostly empty.
+Runs of ``sdu_chip``, with scan flops stitched, the SDC's 5% derates and 0.22 ns setup uncertainty. The
+placed runs are timed at the slow corner (slow_1p08V_125C) with ideal clocks and placement parasitics,
+cts_groute on estimated wires, route_first with the router's own extraction, and signoff_first by the
+sign-off command in every mode at every corner. WNS and hold are in ns.
 
 .. list-table::
    :header-rows: 1
@@ -79,5 +80,26 @@ synthesis or routing except cts_groute, so hold, overflow and DRC columns are mo
      - not run
      - 54.6% after hold repair
      - 74,301
+
+   * - route_first
+     - 768e7f6 (trials on the working tree before it)
+     - detailed route, final DEF
+     - -0.48 in the router's own timing (sort outputs, whose clock port it reads at 1.86 pF)
+     - 0.00 besides the sort outputs
+     - met at both corners in func, bist and shift (router's extraction)
+     - 292 tracks at global route, 0 router markers
+     - not run
+     - 55.3%, decap 11.2%
+     - 74,054
+   * - signoff_first
+     - 751a553, whole sign-off
+     - GDS, whole sign-off
+     - -0.007 (func and bist, slow)
+     - -0.007
+     - -0.043 (shift, fast, 10 endpoints)
+     - 0 router violations
+     - 289 fill markers (M2.j, M2Fil.h, M2Fil.b to M5Fil.b); LVS clean
+     - 61.7% (command's utilisation with macros), cell area 1.61 mm2
+     - 74,029
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
