@@ -63,8 +63,8 @@ if {[info exists ::env(ROUTE_CHECK_TCL)]} {
 }
 check_antennas
 
-write_db $build/final.odb
-write_def $build/final.def
+write_db $build/finished.odb
+write_def $build/finished.def
 
 # Reports on extracted wires, every mode and corner
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules

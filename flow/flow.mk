@@ -20,7 +20,8 @@ PLACE_INPUTS = flow/common.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(CO
 CTS_INPUTS = flow/common.tcl flow/cts.tcl $(CONSTRAINTS)
 GROUTE_INPUTS = flow/common.tcl flow/route.tcl $(CONSTRAINTS)
 ROUTED_INPUTS = flow/common.tcl flow/droute.tcl $(PNR_HOOK_FILES) $(CONSTRAINTS)
-FINAL_INPUTS = flow/common.tcl flow/finish.tcl $(PNR_HOOK_FILES) $(CONSTRAINTS)
+FINISHED_INPUTS = flow/common.tcl flow/finish.tcl $(PNR_HOOK_FILES) $(CONSTRAINTS)
+FINAL_INPUTS = flow/common.tcl flow/eco.tcl flow/eco_edits.tcl $(PNR_HOOK_FILES) $(CONSTRAINTS)
 
 # A step runs again when the content of its inputs changes, not their dates, so that a
 # new checkout over an old build folder redoes only what changed. Each step's inputs
@@ -31,13 +32,14 @@ $(STEP_SUMS)/%.sum: FORCE
 	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) | cmp -s - $@ || \
 	  sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@
 
-.PHONY: floorplan place cts groute routed final place-picture check-floorplan check-floorplan-case
+.PHONY: floorplan place cts groute routed finished final place-picture check-floorplan check-floorplan-case
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 cts: $(PNR_DIR)/cts.odb
 groute: $(PNR_DIR)/groute.odb
 routed: $(PNR_DIR)/routed.odb
+finished: $(PNR_DIR)/finished.odb
 final: $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/floorplan.odb: $(STEP_SUMS)/floorplan.sum $(NETLIST)
@@ -57,9 +59,13 @@ $(PNR_DIR)/groute.odb: $(PNR_DIR)/cts.odb $(STEP_SUMS)/groute.sum
 $(PNR_DIR)/routed.odb: $(PNR_DIR)/groute.odb $(STEP_SUMS)/routed.sum
 	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/droute.log flow/droute.tcl
 
-# Repair in scan shift, fillers and the last checks
-$(PNR_DIR)/final.odb: $(PNR_DIR)/routed.odb $(STEP_SUMS)/final.sum
+# A second repair, decap, fillers and the last checks
+$(PNR_DIR)/finished.odb: $(PNR_DIR)/routed.odb $(STEP_SUMS)/finished.sum
 	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/finish.log flow/finish.tcl
+
+# Timing ECO from the sign-off run's paths
+$(PNR_DIR)/final.odb: $(PNR_DIR)/finished.odb $(STEP_SUMS)/final.sum
+	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/eco.log flow/eco.tcl
 
 # The picture is drawn by the open tool from the placed DEF
 place-picture: runs/layout_place.png
