@@ -11,7 +11,9 @@ KLAYOUT ?= klayout
 
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+GDS_INPUTS = flow/gds.py
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(STEP_SUMS)/gds.sum
 	$(GDS_PYTHON) flow/gds.py --def $< --gds $@ --kit $(KIT_DIR) --klayout $(KLAYOUT) \
 	  > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
 	@tail -12 $(PNR_DIR)/gds.log

@@ -1,6 +1,8 @@
 # GDS of sdu_chip from the routed DEF, with the kit's cells, a seal ring and fill
 
 import argparse
+import array
+import multiprocessing
 import os
 import re
 import subprocess
@@ -15,6 +17,7 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--kit", required=True)
 parser.add_argument("--top", default="sdu_chip")
 parser.add_argument("--klayout", default="klayout")
+parser.add_argument("--jobs", type=int, default=3)
 args = parser.parse_args()
 
 start = time.time()
@@ -98,19 +101,23 @@ if empty:
         fail("a placed cell is empty")
 
 # Instances by kind
-# Pads, their corner and filler cells, and bond pads are the kit's and get no fill at all.
-# The SRAMs block Metal1 to Metal4, where their LEF has obstructions.
+# I/O cells and bond pads are the kit's and get no fill at all. The ring's corner and filler
+# cells hold only the supply rails (nothing on Metal2), so Metal2 to Metal5 fill runs between
+# their rails. The SRAMs block Metal1 to Metal4, where their LEF has obstructions.
 pad_prefixes = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
-pad_cells, sram_cells = set(), set()
-pad_boxes, sram_boxes, cell_boxes = db.Region(), db.Region(), db.Region()
+io_prefixes = ("sg13g2_IOPad", "bondpad_")
+io_cells, sram_cells = set(), set()
+pad_boxes, io_boxes, sram_boxes, cell_boxes = db.Region(), db.Region(), db.Region(), db.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA_"):
         continue
     cell_boxes.insert(instance.bbox())
     if name.startswith(pad_prefixes):
-        pad_cells.add(instance.cell_index)
         pad_boxes.insert(instance.bbox())
+    if name.startswith(io_prefixes):
+        io_cells.add(instance.cell_index)
+        io_boxes.insert(instance.bbox())
     elif name in sram_masters:
         sram_cells.add(instance.cell_index)
         sram_boxes.insert(instance.bbox())
@@ -187,13 +194,14 @@ inside = seal_shapes[(39, 0)].merged().holes()
 step(f"seal ring inside the die, {gap:.1f} um from the nearest pad or bond pad")
 
 # Fill
-# Each entry gives the layers of one fill shape and its sizes, the pattern's pitch, and the
-# spacing from that layer's own drawn shapes. The kit's deck counts drawn and filler
-# (datatype 22) shapes for its density rules: AFil.g and AFil.g1 hold global Activ to 35 to
-# 55%, AFil.g2 and AFil.g3 each 800 um window to 25 to 65%, GFil.g global GatPoly to at least
-# 15%, M1.j, M1.k, Mn.j and Mn.k global Metal1 to Metal5 to 35 to 60%, MFil.h and MFil.k
-# each 800 um window to 25 to 75%, TM1.c, TM1.d, TM2.c and TM2.d global TopMetal1 and
-# TopMetal2 to 25 to 70%.
+# Each entry gives the layers of one fill piece with their inset from the piece's outline,
+# the piece sizes from largest to smallest, the space between pieces and the spacing from
+# that layer's own drawn shapes. The kit's deck counts drawn and filler (datatype 22)
+# shapes for its density rules: AFil.g and AFil.g1 hold global Activ to 35 to 55%, AFil.g2
+# and AFil.g3 each 800 um window to 25 to 65%, GFil.g global GatPoly to at least 15%, M1.j,
+# M1.k, Mn.j and Mn.k global Metal1 to Metal5 to 35 to 60%, MFil.h and MFil.k each 800 um
+# window to 25 to 75%, TM1.c, TM1.d, TM2.c and TM2.d global TopMetal1 and TopMetal2 to 25
+# to 70%.
 #
 # Activ filler squares lie under GatPoly filler squares that overlap them by 0.2 um
 # (GFil.j asks 0.18). Both keep 1.5 um from every cell and row (AFil.c 1.1 to Cont and
@@ -201,26 +209,38 @@ step(f"seal ring inside the die, {gap:.1f} um from the nearest pad or bond pad")
 # SalBlock, GFil.e 1.1 to NWell), so no device layer lies over a cell. Sizes keep AFil.a
 # and GFil.a (at most 5 um), AFil.b (0.42 um space) and GFil.c (0.8 um space).
 #
-# Metal filler keeps MFil.a1 and MFil.a2 (1 to 5 um wide), MFil.b (0.42 um space) and
-# MFil.c (0.42 um to drawn metal). TopMetal filler keeps TM1Fil.a, TM1Fil.a1 and the TM2Fil
-# equivalents (5 to 10 um wide), TMxFil.b (3 um space) and TMxFil.c (3 um to drawn metal).
+# Metal filler pieces are whole squares of 1.0 to 4.58 um (M1Fil.a1 to M5Fil.a1 ask at
+# least 1.0 um, MFil.a2 at most 5.0 um), 0.42 um from each other (M1Fil.b to M5Fil.b) and
+# from drawn metal (MFil.c), 1.1 um from TRANS (MnFil.d asks 1.0). Most of the core's free
+# Metal2 lies in gaps of a few tracks between vertical wires, where only the small squares
+# fit, so they follow the large ones in more passes than on the other layers. Metal3 to
+# Metal5 carry about twice Metal2's drawn share, and with pieces 0.42 um apart Metal5 went
+# over Mn.k's 60%, so their pieces keep 0.8 um apart. TopMetal filler keeps TM1Fil.a,
+# TM1Fil.a1 and the TM2Fil equivalents (5 to 10 um wide), TMxFil.b (3 um space) and
+# TMxFil.c (3 um to drawn metal).
+#
+# A piece is placed either on the entry's grid, which is the same in every tile, or in
+# passes that align each free polygon's pieces on their own. An opening restricts a size
+# to free areas at least that wide, since large squares in narrow gaps waste the space
+# around them.
 metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
                 "TopMetal1": 126, "TopMetal2": 134}
 filler_datatype = 22
 front_end_keepout = 1.5
+metal_pieces = [(4.58, 4.58, "grid", 10.0), (1.6, 1.6, "grid", 0.0), (1.2, 1.2, 1, 0.0), (1.0, 1.0, 2, 0.0)]
+metal2_pieces = [(4.58, 4.58, "grid", 10.0), (1.6, 1.6, "grid", 0.0), (1.2, 1.2, 2, 0.0), (1.0, 1.0, 4, 0.0)]
+upper_pieces = [(3.0, 3.0, "grid", 10.0), (1.6, 1.6, "grid", 0.0), (1.2, 1.2, 1, 0.0), (1.0, 1.0, 2, 0.0)]
 fills = [
-    {"name": "Activ and GatPoly", "layer": None, "spacing": front_end_keepout, "gap": 0.8, "patterns": [
-        ([(1, 0.2, 0.2, 4.8, 9.8), (5, 0.0, 0.0, 5.0, 10.0)], (5.8, 10.8)),
-        ([(1, 0.2, 0.2, 4.8, 4.8), (5, 0.0, 0.0, 5.0, 5.0)], (5.8, 5.8)),
-        ([(1, 0.2, 0.2, 1.8, 1.8), (5, 0.0, 0.0, 2.0, 2.0)], (2.8, 2.8))]},
-    {"name": "Metal1", "layer": 8, "spacing": 0.42, "gap": 0.6, "patterns": [
-        ([(8, 0.0, 0.0, 4.6, 4.6)], (5.2, 5.2)),
-        ([(8, 0.0, 0.0, 1.6, 1.6)], (2.2, 2.2))]},
-    *({"name": name, "layer": number, "spacing": 0.42, "gap": 1.2, "patterns": [
-        ([(number, 0.0, 0.0, 3.0, 3.0)], (4.2, 4.2))]}
-      for name, number in metal_layers.items() if name in ("Metal2", "Metal3", "Metal4", "Metal5")),
-    *({"name": name, "layer": number, "spacing": 3.0, "gap": 6.0, "patterns": [
-        ([(number, 0.0, 0.0, 6.0, 6.0)], (12.0, 12.0))]}
+    {"name": "Activ and GatPoly", "layer": None, "layers": [(5, 0.0), (1, 0.2)],
+     "spacing": front_end_keepout, "gap": 0.8,
+     "pieces": [(5.0, 10.0, "grid", 0.0), (5.0, 5.0, 1, 0.0), (2.0, 2.0, 1, 0.0)]},
+    {"name": "Metal1", "layer": 8, "layers": [(8, 0.0)], "spacing": 0.42, "gap": 0.42, "pieces": metal_pieces},
+    {"name": "Metal2", "layer": 10, "layers": [(10, 0.0)], "spacing": 0.42, "gap": 0.42, "pieces": metal2_pieces},
+    *({"name": name, "layer": number, "layers": [(number, 0.0)], "spacing": 0.42, "gap": 0.8,
+       "pieces": upper_pieces}
+      for name, number in metal_layers.items() if name in ("Metal3", "Metal4", "Metal5")),
+    *({"name": name, "layer": number, "layers": [(number, 0.0)], "spacing": 3.0, "gap": 6.0,
+       "pieces": [(6.0, 6.0, "grid", 0.0)]}
       for name, number in metal_layers.items() if name.startswith("TopMetal")),
 ]
 
@@ -241,13 +261,14 @@ def keepout_layer(name, region):
 keepout_layer("cells", cell_boxes)
 keepout_layer("rows", rows)
 keepout_layer("pads", pad_boxes)
+keepout_layer("ios", io_boxes)
 keepout_layer("srams", sram_boxes)
 
 # Only the top cell and its vias are searched for drawn shapes on the layers where cells
-# are kept out whole, and pads and SRAMs are never searched
+# are kept out whole, and I/O cells and SRAMs are never searched
 via_cells = {index for index in top.called_cells() if layout.cell(index).name.startswith("VIA_")}
 not_vias = [index for index in top.called_cells() if index not in via_cells]
-blocked_cells = sorted(pad_cells | sram_cells)
+blocked_cells = sorted(io_cells | sram_cells)
 
 
 def nearby(index, box, cell=None, skip=()):
@@ -266,25 +287,32 @@ def drawn(number, box, skip):
     return region
 
 
+# Pieces are placed as outlines on a scratch layer and drawn on their real layers at the end
+outline_layer = layout.insert_layer(db.LayerInfo())
+placer = layout.create_cell("fill_placer")
 tile_target = 200.0
-filled = {}
 for fill in fills:
+    tag = fill["name"].split()[0]
+    gap = round(fill["gap"] / dbu)
+    fill["cells"] = []
+    for width, height, placement, opening in fill["pieces"]:
+        outline = db.Box(0, 0, round(width / dbu), round(height / dbu))
+        cell = layout.create_cell(f"fill_{tag}_{len(fill['cells'])}")
+        cell.shapes(outline_layer).insert(outline)
+        fill["cells"].append({"cell": cell.cell_index(), "box": outline,
+                              "row": db.Vector(outline.width() + gap, 0),
+                              "column": db.Vector(0, outline.height() + gap),
+                              "placement": placement, "opening": round(opening / 2 / dbu)})
+
+
+# Pieces of one fill in every jobs-th column of tiles, from column share on
+def place(fill_index, share):
+    fill = fills[fill_index]
     spacing = round(fill["spacing"] / dbu)
     gap = round(fill["gap"] / dbu)
     layer = fill["layer"]
-    tag = fill["name"].split()[0]
-
-    # Fill cells, largest first
-    patterns = []
-    for rank, (shapes, pitch) in enumerate(fill["patterns"]):
-        cell = layout.create_cell(f"fill_{tag}_{rank}")
-        box = db.Box()
-        for number, *corners in shapes:
-            shape = db.Box(*(round(value / dbu) for value in corners))
-            cell.shapes(layout.layer(number, filler_datatype)).insert(shape)
-            box += shape
-        patterns.append((cell.cell_index(), box, db.Vector(round(pitch[0] / dbu), 0), db.Vector(0, round(pitch[1] / dbu))))
-    holder = layout.create_cell(f"holder_{tag}")
+    pieces = fill["cells"]
+    placed_pieces = [db.Region() for _ in pieces]
 
     # What each tile keeps out
     if layer is None or layer == 8:
@@ -292,22 +320,26 @@ for fill in fills:
         skip = not_vias
         numbers = [1, 5, 6, 7, 14, 28, 31, 32, 46] if layer is None else [8]
     else:
-        outlines = ["pads", "srams"] if layer in (10, 30, 50) else ["pads"]
+        outlines = ["ios", "srams"] if layer in (10, 30, 50) else ["ios"]
+        if layer in (126, 134):
+            outlines = ["pads"]
         skip = blocked_cells
         numbers = [layer]
     trans_distance = round((4.9 if layer in (126, 134) else 1.1) / dbu)
 
-    # Tiles on the first pattern's grid, so that its cells line up across tile edges. The
-    # smaller patterns fill what is left, a gap away from the tile's edges.
+    # Tiles on the first piece's grid, with every tile edge in the middle of that grid's
+    # gaps. Every piece stays half a gap inside its tile, so pieces of neighbouring tiles
+    # keep a whole gap from each other.
     area = fill_area.bbox()
-    origin = area.p1
-    step_x, step_y = patterns[0][2].x, patterns[0][3].y
+    edge = gap // 2
+    origin = area.p1 + db.Vector(gap - edge, gap - edge)
+    step_x, step_y = pieces[0]["row"].x, pieces[0]["column"].y
     tile_x = step_x * max(1, round(tile_target / (step_x * dbu)))
     tile_y = step_y * max(1, round(tile_target / (step_y * dbu)))
-    for x in range(area.left, area.right, tile_x):
+    for x in range(area.left + share * tile_x, area.right, args.jobs * tile_x):
         for y in range(area.bottom, area.top, tile_y):
             tile_box = db.Box(x, y, min(x + tile_x, area.right), min(y + tile_y, area.top))
-            free = fill_area & db.Region(tile_box)
+            free = fill_area & db.Region(tile_box.enlarged(-edge, -edge))
             if free.is_empty():
                 continue
             search = tile_box.enlarged(spacing + step_x, spacing + step_y)
@@ -324,30 +356,96 @@ for fill in fills:
             if trans is not None:
                 keepout += nearby(trans, search).sized(trans_distance)
             free -= keepout
-            for rank, (cell_index, box, row_step, column_step) in enumerate(patterns):
+
+            # Largest pieces first, each size a gap away from those placed before it
+            for piece, placed_here in zip(pieces, placed_pieces):
                 if free.is_empty():
                     break
-                left = db.Region()
-                if rank == 0:
-                    holder.fill_region(free, cell_index, box, row_step, column_step, origin,
+                region = free
+                if piece["opening"]:
+                    region = free.sized(-piece["opening"]).sized(piece["opening"]) & free
+                passes = 1 if piece["placement"] == "grid" else piece["placement"]
+                for _ in range(passes):
+                    if region.is_empty():
+                        break
+                    left = db.Region()
+                    placer.fill_region(region, piece["cell"], piece["box"], piece["row"], piece["column"],
+                                       origin if piece["placement"] == "grid" else None,
                                        left, db.Vector(gap, gap), None)
-                else:
-                    free &= db.Region(tile_box.enlarged(-gap, -gap))
-                    holder.fill_region(free, cell_index, box, row_step, column_step, None,
-                                       left, db.Vector(gap, gap), None)
-                free = left
+                    region = left
 
-    # Flat shapes in the top cell
-    holder.flatten(-1, True)
-    for number in {number for shapes, _ in fill["patterns"] for number, *_ in shapes}:
+                # A region made from a shape iterator reads the layout lazily, so the
+                # pieces are copied before the placer is cleared
+                placed = db.Region()
+                placed.insert(placer.begin_shapes_rec(outline_layer))
+                placer.clear_insts()
+                if not placed.is_empty():
+                    placed_here += placed
+                    free -= placed.sized(gap)
+
+    # Corners as flat integers, to pass between processes
+    corners = []
+    for placed_here in placed_pieces:
+        values = array.array("q")
+        for polygon in placed_here.each():
+            box = polygon.bbox()
+            values.extend((box.left, box.bottom, box.right, box.top))
+        corners.append(values)
+    return corners
+
+
+# Columns of tiles go to parallel processes that share the layout read so far
+jobs = [(fill_index, share) for fill_index in range(len(fills)) for share in range(args.jobs)]
+with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+    results = pool.starmap(place, jobs, chunksize=1)
+step(f"placed the fill in {args.jobs} processes")
+
+filled = {}
+for fill_index, fill in enumerate(fills):
+    gap = round(fill["gap"] / dbu)
+    placed_pieces = []
+    for rank in range(len(fill["cells"])):
+        region = db.Region()
+        for (index, _), corners in zip(jobs, results):
+            if index == fill_index:
+                values = corners[rank]
+                for offset in range(0, len(values), 4):
+                    region.insert(db.Box(*values[offset:offset + 4]))
+        placed_pieces.append(region)
+
+    # Pieces too close to each other are dropped whole. The merged outlines must show no
+    # space under the gap and no two pieces touching.
+    for _ in range(5):
+        every = db.Region()
+        for region in placed_pieces:
+            every += region
+        every.merged_semantics = False
+        merged = every.merged()
+        close = merged.space_check(gap)
+        bad = every.interacting(close.second_edges()) + every.interacting(merged.interacting(every, 2))
+        if bad.is_empty():
+            break
+        print(f"{fill['name']}: dropped {bad.count()} pieces closer than {gap * dbu:.2f} um")
+        placed_pieces = [region - bad for region in placed_pieces]
+    else:
+        fail(f"{fill['name']} fill still has pieces closer than {gap * dbu:.2f} um")
+
+    # Shapes on the real layers, flat in the top cell
+    for number, inset in fill["layers"]:
         index = layout.layer(number, filler_datatype)
-        filled[number] = filled.get(number, 0) + db.Region(holder.shapes(index)).area() * dbu * dbu
-        top.shapes(index).insert(holder.shapes(index))
-    holder.delete()
-    step(f"{fill['name']} fill")
+        for region in placed_pieces:
+            shapes = region.sized(-round(inset / dbu)) if inset else region
+            filled[number] = filled.get(number, 0) + shapes.area() * dbu * dbu
+            top.shapes(index).insert(shapes)
+    for piece in fill["cells"]:
+        layout.delete_cell(piece["cell"])
+    counts = ", ".join(f"{region.count()} of {piece['box'].width() * dbu:g} um"
+                       for region, piece in zip(placed_pieces, fill["cells"]))
+    step(f"{fill['name']} fill: {counts}")
 
+placer.delete()
 scratch.delete()
-for index in keepout_layers.values():
+for index in [*keepout_layers.values(), outline_layer]:
     layout.delete_layer(index)
 
 die_area = die.area() * dbu * dbu
