@@ -73,12 +73,13 @@ the pad. A second repair round on extracted wires ahead of decap (commit ec41f0e
 miss to -0.005 ns at two inputs in a sign-off run of the slack check alone; the setup miss stayed at
 -0.008 ns. An ECO round that aims at sign-off's own parasitics is next.
 
-The DRC faults all lie in the GDS step's own fill. Fill squares of neighbouring tiles meet closer than
-0.42 um, and the Metal2 fill cannot reach the 35% global and 25% window densities between the vertical
-Metal2 wires with 3 um squares on a 4.2 um pitch. Commit 7c2978b changed the step to whole squares on
-one grid with a finer Metal2 fill, and on the layout after the ECO the kit's deck in density-only mode
-then found no marker (Metal2 43.1% global); no sign-off DRC run has judged that GDS yet. The front-end, well, back-end and antenna decks found nothing else. The
-kit's bond pad against its I/O cell gave 822 Pad.fR markers, which the command notes and does not count.
+The DRC faults all lie in the GDS step's own fill. Fill squares of neighbouring tiles meet closer
+than 0.42 um, and the Metal2 fill cannot reach the 35% global and 25% window densities between the
+vertical Metal2 wires with 3 um squares on a 4.2 um pitch. Commit 7c2978b changed the step to whole
+squares on one grid with a finer Metal2 fill, and on the routed layout of commit ec41f0e the kit's
+deck in density-only mode then found no marker (Metal2 43.1% global); no sign-off DRC run has judged
+that GDS yet. The front-end, well, back-end and antenna decks found nothing else. The kit's bond pad
+against its I/O cell gave 822 Pad.fR markers, which the command notes and does not count.
 
 The project's own scripts on the same layout, run with ``make``:
 
