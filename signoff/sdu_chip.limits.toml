@@ -2,7 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling on synthesized cells: twice the planned 32,000 placed cells, since synthesis settings alone move the count by half
+# Planned size for the size check, which allows 1.5 times it: twice the first estimate of 32,000 placed cells.
+# The design measured 74,000 synthesized cells at SLOTS = 6, the smallest accepted setting, and this figure is kept
+# as the guard against growth above that.
 cells = 64000
 
 # Corners by the kit's names; the project's file adds the pads' Liberty to each with a second entry of the same name
@@ -132,3 +134,9 @@ max = 120
 [[goal]]
 figure = "bench_max_pulse_error_cycles"
 max = 1
+
+# Outline frozen with the RTL: a 1,950.24 by 1,946.70 um core for 52% utilization of the area that the SRAMs and
+# their halos leave, inside a 2,681 by 2,681 um die that the pad ring around that core sets
+[[goal]]
+figure = "die_area_um2"
+max = 7187761
