@@ -242,14 +242,46 @@ The receiver checks each line before the FIFO and publishes only whole lines. A 
        The next word starts a new line.
    * - a 67th word without END
      - the line is dropped, words are discarded through the next END, and LOST_LINES counts one
-   * - a word that does not fit in the FIFO
-     - the line is dropped, words are discarded through the next END, and LOST_LINES counts one
+   * - a word that does not fit in the FIFO (see Line FIFO)
+     - the line is dropped, and LOST_LINES counts one. A refused END ends its line, and the next word starts
+       a new line. After a refused header or pixel the words are discarded through the next END.
    * - the first words after ``rst_n`` or the pixel reset
      - the receiver discards through the first END it sees. That line is not used, and LOST_LINES does
        not count it. The first line used is the one after it.
 
 Each dropped line sets IRQ_STATUS.LOST_LINE. A corrupted END joins its line to the next one, and the two
 are dropped together and counted as one lost line. The path does not stall.
+
+Line FIFO
+---------
+
+Accepted lines wait for emission in a FIFO of 128 words. Every header, pixel and END word of an accepted
+line takes one place. The skipped words of a malformed run take none, and a dropped line gives its places
+back at once. Only emission frees places, as the specification gives in section Word release. A header is
+freed when its run's first pixel is emitted, a pixel when the next column is emitted or, as the last of its
+run, when it is emitted itself, and an END word when column 63 of its line is emitted. Reading the headers
+for labeling frees nothing.
+
+Column 63 of a line is emitted only once the next line has been labeled. While the west bus is idle the
+FIFO therefore holds the last line's END word alone, or three words when that line's last run reaches
+x = 63. They are freed when the next line has been labeled, about 19 cycles after its END is launched when
+that line is empty.
+
+A word finds room when fewer than 128 words are held, the words of the line in progress included. The
+write side learns of a freed place late. A single place freed by the emitter in the core cycle that ends at
+edge E serves the words launched at the pads from an edge between E + T + 10 ns and E + T + 30 ns on. A
+cycle that frees two or three words passes them on one a cycle, as the specification details. A word that
+finds no room is the error case of a word that does not fit in the FIFO, above.
+
+No register shows the FIFO level or the count of freed places, but both can be seen through LOST_LINES
+when lines come faster than the line rate. For example, after a line whose last run ends before x = 63
+and an idle bus, 140 empty lines (END words alone) sent back to back, one a ``pix_clk`` period, take 191
+cycles. The FIFO holds the earlier line's END at first. Emission frees it about 19 cycles after the first
+END of the burst, and then one END every 64 cycles, at about 83 and 147 cycles. The next one, at about 211
+cycles, comes after the burst. So 127 + 3 = 130 of the empty lines are accepted and the last 10 are
+dropped. LOST_LINES counts 10, and LINES rises by 130 as the lines are labeled, one every 64 cycles. Any burst
+of 131 to 150 empty lines loses all lines after the 130th in the same way, and the outcome is the same
+when the earlier line's last run reaches x = 63, because its three words are freed in one cycle.
 
 Line reference time
 -------------------
@@ -277,8 +309,14 @@ Crops and Tree engine. Seen from outside they give the following.
   line M can take a new object from line M + 1.
 * Decisions of objects closing on the same line come out in an order that the design is free to choose.
   The bench must accept any order among them.
+* Each record carries the crop origin and the crop of the object that closed, also when its slot has
+  taken a new object, or closed again, before the decision (see East bus).
 * A closure that finds SLOTS closures already waiting for the tree engine is dropped with no decision,
-  pulse, record or count. The specification lists this under Known limitations.
+  pulse or record. CLOSURE_DROPS counts one, IRQ_STATUS.CLOSURE_DROP sets, and the object's bank is freed
+  if it had one. With SLOTS = 6 the queue cannot fill in operation (specification, section Closure queue).
+  It fills when CONTROL.PIXEL_RESET is cleared while BIST runs, because no walk starts before BIST ends.
+  The tree engine then keeps two closures and the queue six, and every later closure until BIST ends is
+  dropped and counted.
 
 
 East bus
@@ -311,7 +349,8 @@ decision order.
    * - 10
      - height in lines, 64 for an oversize object
    * - 11
-     - crop x origin, a multiple of 4 from 0 to 32, in every record, with or without a crop
+     - crop x origin of the object that closed, a multiple of 4 from 0 to 32, in every record, with or
+       without a crop
 
 When bit 7 is set, 2,048 crop bytes follow, for a record of 2,060 bytes. They are rows 0 to 31 of the
 window, each row from x = origin to origin + 31, and for each pixel channel 0 then channel 1. Byte
@@ -321,7 +360,9 @@ objects included.
 
 A record has a crop when its object opened with a free bank and EXPORT_ENABLE is 1 when the record is
 queued. Otherwise the record is a header alone, CROP_DROPS counts one, and the bank is freed at once. The
-header's bit 7 tells the board which case it has.
+header's bit 7 tells the board which case it has. Both the crop and the origin in byte 11 are those of the
+object that closed. A new object that has taken the slot since the closure, with or without a bank, and
+even one that has closed in turn, changes neither. The specification, section Crops, gives an example.
 
 When the bus is idle, the first header byte appears on ``ebus_data`` within 5 cycles of the decision. Up to
 16 records wait in a queue. A record that finds the queue full is dropped whole, RECORD_DROPS counts one,
@@ -366,8 +407,11 @@ Rules
   next cycle. Decisions and records go on as usual.
 * LAST_FIRED holds the output mask and doublet bit of the last fire that drove an output, and the cycle
   counter when it fired.
-* ``sort_out[3]`` does not include the doublet flag in the design before the hand-off ECO. After the ECO
-  it also rises for every doublet.
+* ``sort_out[3]`` does not include the doublet flag in the frozen layout. In the ECO layout only (the
+  specification, section Hand-off ECO: doublet into waste), a fire drives ``sort_out[3]`` when its mask has
+  bit 3 or its doublet bit is set. That pulse has the time and length of the fire's other outputs and, like
+  any fire, restarts a pulse in progress. LAST_FIRED bit 3 is then set too. The class outputs, LAST_FIRED
+  bit 4 and the east bus records are as in the frozen layout.
 
 Drop period
 -----------
@@ -457,7 +501,7 @@ Other addresses read 0 and ignore writes, and a burst may run across them.
      - RW1C
      - 0
      - bit 0 BIST_DONE, bit 1 DROP_LOST, bit 2 LOST_LINE, bit 3 QUEUE_OVERFLOW, bit 4 LATE_DECISION, bit 5
-       DEPTH_FORCED, bit 6 RECORD_DROP
+       DEPTH_FORCED, bit 6 RECORD_DROP, bit 7 CLOSURE_DROP
    * - 0x0004
      - IRQ_ENABLE
      - RW
@@ -482,14 +526,15 @@ Other addresses read 0 and ignore writes, and a burst may run across them.
      - LAST_FIRED
      - RO
      - 0
-     - bits 3:0 output mask, bit 4 doublet, bits 31:8 cycle counter when it fired
+     - bits 3:0 output mask, bit 4 doublet, bits 31:8 cycle counter when it fired. In the ECO layout only,
+       bit 3 is also set by a fire with the doublet bit (see Sort outputs).
    * - 0x0009
      - BIST_RESULT
      - RO
      - 0
      - bit i set when SRAM i failed. Bits 0 and 1 are the moment SRAMs of channels 0 and 1, bit 2 the tree
        SRAM, bits 3 to 3 + SLOTS - 1 the crop banks.
-   * - 0x0010 to 0x001B
+   * - 0x0010 to 0x001C
      - counters
      - RO, clear
      - 0
@@ -590,6 +635,9 @@ cycle as an event leaves the counter at 0 or 1, and either is correct.
    * - 0x001B
      - LINES
      - lines committed by the receiver
+   * - 0x001C
+     - CLOSURE_DROPS
+     - closures that found SLOTS closures waiting for the tree engine, dropped without a decision
 
 Tree memory
 -----------
@@ -664,6 +712,12 @@ Where requests meet
    * - closing fold and the folds of open slots on the same line end
      - the closing fold goes first. Its record goes straight to the tree engine when the engine is free,
        and otherwise waits in the closure queue.
+   * - a closure waiting for its decision and a new object in the same slot, which may close in turn
+     - each record carries the crop origin and crop of its own object. The new object takes the slot's
+       bank only when the bank is free, so a waiting closure's crop is never overwritten.
+   * - a closing fold when SLOTS closures wait in the closure queue
+     - the closure is dropped and counted in CLOSURE_DROPS (see Objects and decisions). At SLOTS = 6 the
+       queue fills only while BIST holds the tree engine with the pixel path out of reset.
    * - crop write and export read of the same bank
      - they never meet. A bank is written only while its object is open and read only after its decision,
        and a new object takes the bank only after its export has finished or been dropped.
@@ -693,7 +747,8 @@ Where requests meet
      - BIST starts only with the pixel path in reset and the tree engine idle, so no fold, crop write or
        walk meets it. SPI tree accesses during BIST read 0 and are dropped. A crop being exported when BIST
        starts is sent with its framing intact but with undefined pixel bytes. CONTROL.PIXEL_RESET must stay
-       1 until BIST_DONE, or BIST_RESULT is not valid.
+       1 until BIST_DONE, or BIST_RESULT is not valid, and closures then wait for the end of BIST and can
+       be dropped (see Objects and decisions).
    * - IRQ_STATUS clear and a new event in one cycle
      - the bit stays set
    * - counter clear and an event in one cycle
@@ -817,8 +872,10 @@ Test mode
 =========
 
 In operation ``test_mode``, ``scan_en`` and ``scan_in`` are tied low and ``scan_out`` is low. With
-``test_mode`` at 1 all domains run on ``clk``, the east divider is bypassed, ``rst_n`` acts directly on
-all flops, and ``spi_csn`` and PIXEL_RESET reset nothing. ``scan_en`` at 1 shifts the four chains from
+``test_mode`` at 1 the core and SPI domains run on ``clk`` and the pixel domain on ``pix_clk``, which the
+tester pulses with the same edges as ``clk``. The east divider is bypassed, ``rst_n`` acts directly on
+all flops, and ``spi_csn`` and PIXEL_RESET reset nothing. The tester changes ``pix_valid`` and
+``pix_data`` within 40% of the period after the rising edge of ``pix_clk``. ``scan_en`` at 1 shifts the four chains from
 ``scan_in`` to ``scan_out`` at up to 25 MHz, and at 0 captures. The tester holds ``rst_n`` high while it
 shifts and captures, since ``rst_n`` would clear the chains. It changes ``scan_in`` and ``scan_en`` within
 40% of the period after the rising edge of ``clk``. Each chain begins with a latch that is open while

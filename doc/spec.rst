@@ -243,11 +243,71 @@ is 11 core cycles at the nominal frequencies. The core stamps the line with the 
 cycle in which the synchronized count first shows it. Lines that show at once share one stamp. The stamp
 travels with the line and becomes the closure time of the objects that close on it.
 
+Word release
+------------
+
+Every word of an accepted line takes one FIFO place, run headers, pixels and the END word alike. The END
+is stored as a header word with data 0. The skipped words of a malformed run take no place, and a dropped
+line gives its places back at once, because the write pointer returns to the line's start.
+
+Only the pixel emitter frees places. The labeler reads a committed line's headers and its END through a
+read pointer of its own, jumping over the pixels, and frees nothing. A header therefore stays in the FIFO
+after the labeler has read it, until its run's first pixel is emitted. The emitter keeps a word pointer on
+the first word that it still needs, and every word below it is free. That pointer is the release count. It
+moves only in the cycles in which the emitter sends a column of a line (its issue cycles, one cycle before
+the pixel leaves the emitter's output register).
+
+.. list-table:: Release of each word
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Word
+     - Released in the issue cycle of
+   * - run header
+     - the run's first pixel
+   * - pixel that is not the last of its run
+     - the next column, which holds the run's next pixel
+   * - last pixel of a run
+     - that pixel
+   * - END word
+     - column 63 of its line
+
+One cycle releases up to three words. A single-pixel run releases its header and its pixel together, and
+the cycle of column 63 releases the END with the pixels of a run that reaches column 63. Background columns
+release nothing, so a line whose first run starts at column m keeps all its words for the first m cycles
+of its emission. For example, a line with a three-pixel run at x = 10 (header at FIFO place h) and its END
+(place h + 4) releases place h at x = 10, place h + 1 at x = 11, places h + 2 and h + 3 at x = 12 and
+place h + 4 at x = 63.
+
+The emitter issues column 63 of a line only after the labeler has finished the next line (see Object
+labeler and pixel emitter), so the newest line keeps its last words until the next line has been committed
+and labeled. While the west bus is idle the FIFO therefore holds one word, the END of the last line, or
+three words when the last run of that line reaches column 63 (its pixels at columns 62 and 63, or the
+header and pixel of a single-pixel run at 63, and the END). They are released when the next line has been
+labeled, which for an empty next line is about 19 cycles after its END is launched at the pads.
+
+The release count crosses to the write side as an 8-bit Gray count. The core side steps its Gray register one
+word a cycle towards the emitter's pointer, so that one bit changes at a time. A released word shows in the
+Gray register one cycle after its issue cycle, plus one cycle for each word released before it that has not
+yet shown. The register falls behind only in cycles that release two or three words, and catches up in
+background columns and while the emitter waits. The write side takes the count through two synchronizer flops
+and a third register that converts it to binary. A word launched at the pads at ``pix_clk`` edge n is captured
+at edge n + 1 and judged at edge n + 2 against the count that the third register took at edge n + 1. So a word
+released in the issue cycle that ends at core edge E, and shown j cycles later, is a free place for the words
+launched from the ``pix_clk`` edge after the one at which the first synchronizer flop took it. That edge lies
+between E + jT + T_pix and E + jT + 3 T_pix, which is 17.3 to 37.3 ns after E for j = 1 (T_pix = 10 ns).
+
+The write side counts the words held as its write pointer less the release count it has received. The
+write pointer counts the accepted words of committed lines and of the line in progress. A word is accepted
+while fewer than 128 words are held. The word that finds 128 held is refused, and its line is dropped and
+counted as lost. A refused END drops its own line, and the next word starts a new line. A refused header or
+pixel drops the line, and the receiver discards the rest of it up to and including its END.
+
 FIFO depth
 ----------
 
-The FIFO holds each word until its pixel has been emitted, and the emitter releases words as it passes
-them. The depth must cover a whole line while it waits for emission, plus what arrives meanwhile.
+The FIFO holds each word until the emitter releases it, as above. The depth must cover a whole line while
+it waits for emission, plus what arrives meanwhile.
 
 A line of k runs and p pixels has k + p + 1 words. Runs are separated by at least one background pixel, so
 p + k - 1 is at most 64 and a line has at most 66 words. At 100 MHz a 66-word line takes 660 ns, or 90.75
@@ -264,9 +324,12 @@ waits for the line before, because each emission takes 64 cycles and ENDs come n
 
 During those 78 cycles (567 ns) the following line can bring 57 words. At the fastest line rate a line has
 at most 22 runs, so labeling takes at most about 48 cycles, the wait at most 62, and 46 words arrive. The
-release pointer reaches the write side through a two-flop synchronizer in ``pix_clk``, which hides up to 3
-more words. Once emission starts, a line that fills all 64 columns releases at least one word a cycle,
-faster than words arrive (0.73 a cycle), so the peak is at the start of emission.
+first release of an emission is a free place only for words launched one cycle and up to three ``pix_clk``
+periods (37.3 ns) after it, under Word release, which hides up to 3 more words. Once emission starts, a
+line that fills all 64 columns releases at least one word a cycle, faster than words arrive (0.73 a cycle),
+so the peak is at the start of emission. A 66-word line starts at column 0. A shorter line of w words can
+start at a column m of up to 66 - w and then releases nothing for m more cycles. At the fastest line rate
+that raises the second case below to at most 110 words.
 
 .. list-table:: FIFO occupancy at its peak
    :header-rows: 1
@@ -468,6 +531,19 @@ drop is counted. Each decision produces one record on the east bus, a header alo
 crop of 2,048 bytes. A crop takes 4,096 cycles to send at one byte per ``east_clk`` period, so the export
 is best effort and the record queue holds 16 records.
 
+The origin and the crop flag (whether the object opened with a bank) are taken when the object opens, and they
+travel with its closure through the closure queue and the tree engine to its record. A record therefore
+carries the origin and crop flag of the object that closed, and its crop comes from the bank that this object
+filled, even when its slot has since taken a new object. That happens often, because a slot that closes on
+line L can take a new object on line L + 1 and close again on line L + 2, while the decision of its first
+closure can come up to 136 cycles after the closing fold (under Closure queue). For example, at the fastest
+line rate and with a tree whose paths are eight nodes long, two-pixel runs at x = 0, 8, 16, 24, 32 and 40 on
+line 0 and at x = 4, 12, 20, 28, 36 and 44 on line 2, with lines 1 and 3 empty, open slots 0 to 5 twice. Slot
+5 closes again about 128 cycles after its first closing fold and before its first decision. Its first record
+carries origin 24, of the cell at x = 40, and its second carries origin 28. Likewise, when an object without a
+crop closes and a new object takes its slot with the slot's free bank, the first record has no crop and the
+new object's crop goes with the new object's record.
+
 
 Tree engine
 ===========
@@ -479,11 +555,53 @@ Closure queue
 -------------
 
 Closures wait for the engine in a queue of SLOTS entries, in closing order. An entry holds only the slot,
-the closure stamp, the doublet and oversize flags and the height. Its index is its entry in the
-closed-record ring of the moment SRAMs, which holds the record itself. When the feature unit is free and
-nothing is queued, the closing fold's words go straight into it. Otherwise the head entry's words are read
-back from the ring once the feature unit is free. A closure that finds SLOTS entries queued is dropped with
-no decision and no count, as listed under Known limitations.
+the closure stamp, the doublet and oversize flags, the height, the crop flag and the crop origin. Its index
+is its entry in the closed-record ring of the moment SRAMs, which holds the record itself. Behind the queue
+the engine holds up to three closures: one in its record buffer, one whose features are formed and one in
+the walk. When the record buffer is free and nothing is queued, the closing fold's words go straight into
+it. Otherwise the head entry's words are read back from the ring once the buffer is free. The buffer frees
+6 cycles into the features of its record, and the features of the next record start when the walk in
+progress reads its root. A readback waits until the line's closing folds have all started and the moment
+SRAMs are free.
+
+For a line end whose c closures find the engine idle, these rules give the following timeline, counted from
+the line's last emitted column. The closing folds start 6 cycles apart. The first record goes straight to the
+buffer and its decision comes at 36 cycles. The second is read back after the closing folds, 6 c cycles, and
+its decision comes at 6 c + 36 cycles. Each later one follows its walk by 16 cycles, so the last of c
+decisions comes at 22 c + 4 cycles, 136 for c = 6. A queued record leaves the queue for the buffer 36 to 40
+cycles before its decision, so for c = 6 the second leaves at 36 cycles and the sixth at 96. A tree access
+over SPI delays the next walk by up to 5 cycles, and one comes at most every 32 SPI clock periods (220 cycles
+at 20 MHz). The scheduler and the export take every decision in the cycle it comes and drop what does not fit,
+so they never hold the engine. BIST holds the walk for as long as it runs, but it starts only while the pixel
+path is in reset and the engine is idle.
+
+In operation the queue cannot fill at SLOTS = 6. Closures arrive only at emitted line ends, which are at
+least 64 cycles apart whatever the west traffic, since emission takes 64 cycles a line. A slot that closes
+on line L is free only from line L + 1, and every slot that closes on L + 1 had a run on L, so the closures
+of two consecutive line ends are at most SLOTS together. A queued closure leaves the queue within 101 cycles
+of its own line end: 96 when SLOTS closures come at one line end, which is the slowest case, and up to 5
+more for a tree access. Line end n comes at least 128 cycles after line end n - 2, so when the closures of
+line end n are stored, the queue holds only closures of line ends n - 1 and n, at most c(n - 1) + c(n) - 1
+entries before the last store, which is at most SLOTS - 1. The largest occupancy, 5 entries, comes with six
+single-line cells on every other line at the fastest line rate, which is also the highest rate of closures,
+6 per 128 cycles.
+
+At larger settings the same traffic fills the queue. At SLOTS = 7 the seventh record leaves the queue about
+118 cycles after its line end, so tree accesses over SPI during that traffic can hold a record past the
+next burst. At SLOTS = 8 to 10 the engine needs 22 SLOTS + 4 cycles for a line end of SLOTS closures (180
+at eight slots), well over the 128 cycles to the next such line end, and the queue overflows for as long as
+that traffic lasts.
+
+A closure that finds SLOTS entries queued is dropped. It gives no decision, pulse or record, its bank is
+freed if it had a crop, CLOSURE_DROPS counts one and IRQ_STATUS.CLOSURE_DROP sets (interface document,
+section Register map). In operation at SLOTS = 6 this cannot happen, and a bench can assert that the queue
+never holds SLOTS entries when a closing fold stores its record. It does happen when software clears
+PIXEL_RESET while BIST runs, which the interface document already rules out for a valid BIST result. Lines
+then reach the labeler while no walk can start, the engine keeps two closures (a formed feature set and its
+record buffer), the queue fills with the next SLOTS, and every later closure is dropped until BIST ends. For
+example, three lines of six single-line cells, each followed by an empty line, give 18 closures, of which
+8 are decided after BIST and 10 are dropped. The decisions then come from records that BIST has overwritten,
+and they are late.
 
 Features
 --------
@@ -602,15 +720,16 @@ Smallest drop delay
 Closures that end on one line are served one after another, so all decisions of a line must reach the
 scheduler before that line's fire time. The closing folds start within 81 cycles of the closing line's END
 (78 to the end of emission and 3 for the line sums, as in the decision latency table) and take 6 cycles
-each. The first walk starts after the first fold and its features, at 97 cycles. Each later closure adds
-one walk of 16 cycles, because its fold, the 3-cycle readback of its record and its features are done
-during the walk before. The last of SLOTS
-decisions is therefore ready within 97 + 16 SLOTS cycles, and it must be queued a cycle or two before its
-fire time.
+each. The first walk starts after the first fold and its features, at 97 cycles. The second record is
+read back from the closed-record ring only after all closing folds of the line have started, so its
+decision comes 6 SLOTS + 36 cycles after the end of emission. Each later closure adds one walk of 16 cycles,
+because the readback of its record and its features are done during the walk before. The last of SLOTS
+decisions is therefore ready within 78 + 22 SLOTS + 4 = 82 + 22 SLOTS cycles (see Closure queue), and it
+must be queued a cycle or two before its fire time.
 
-We set the smallest drop delay to DROP_DELAY_MIN = 32 SLOTS + 64 cycles. Against 99 + 16 SLOTS this leaves
-16 SLOTS - 35 cycles, which is 61 at six slots, 93 at eight and 125 at ten. The margin covers tree accesses
-over SPI, a few cycles each, and a closing line that is labeled faster than the budget only adds to it.
+We set the smallest drop delay to DROP_DELAY_MIN = 32 SLOTS + 64 cycles. Against 84 + 22 SLOTS this leaves
+10 SLOTS - 20 cycles, which is 40 at six slots, 60 at eight and 80 at ten. The margin covers tree accesses
+over SPI, up to 5 cycles each, and a closing line that is labeled faster than the budget only adds to it.
 Smaller settings of the drop delay register are clamped to the bound.
 
 Queue capacity
@@ -735,17 +854,45 @@ through ``ebus_clk``, so the board sees data and clock from the same edge.
      - test_mode = 1, scan_en left free
      - scan shift at 25 MHz on four chains, and scan capture
 
-In test mode the pixel and SPI domains take ``clk`` through test clock muxes and the east divider is
-bypassed. The reset synchronizers pass ``rst_n`` straight through, the other reset sources (``spi_csn`` and
-the pixel reset bit) are masked, and scan_en holds the clock gates open. So test mode has a single clock
-tree, the four chains are balanced across domains, and a lockup latch sits wherever a chain passes from one
-clock tree to another. No chain ends on a synchronizer's first stage.
+In test mode the SPI domain takes ``clk`` through its test clock mux and the east divider is bypassed. The
+pixel domain stays on ``pix_clk``, and the tester pulses the ``pix_clk`` pad with the same edges as ``clk``.
+The reset synchronizers pass ``rst_n`` straight through, the other reset sources (``spi_csn`` and the pixel
+reset bit) are masked, and scan_en holds the clock gates open. The four chains are balanced across domains,
+a lockup latch sits wherever a chain passes from one clock tree to another, and no chain ends on a
+synchronizer's first stage.
+
+The pixel domain keeps its own clock in test mode because of its input budget. With ``clk`` as its test
+clock, the capture registers at the west pads were clocked about 2.5 ns after the ``clk`` pin at the fast
+corner, since ``clk`` enters at the south side's east end, while the tester may change ``pix_data`` at the
+clock edge. Hold repair then put about 2.5 ns of delay on every pixel input, and the functional 4.5 ns input
+budget kept only 0.06 ns of setup at the slow corner. On ``pix_clk`` the pixel inputs need the same hold
+delay in test mode as in operation.
+
+.. list-table:: Tester timing in test mode (25 MHz)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - Timing at the pins
+   * - ``clk``, ``pix_clk``
+     - 40 ns period, rising edges together, high for 20 ns
+   * - ``scan_in``, ``scan_en``, ``spi_csn``, ``spi_mosi``
+     - change 0 to 16 ns after the rising edge of ``clk``
+   * - ``pix_valid``, ``pix_data``
+     - change 0 to 16 ns after the rising edge of ``pix_clk``
+   * - ``scan_out`` and the other outputs
+     - valid from 16 ns after the rising edge of ``clk`` until the next rising edge
+   * - ``rst_n``, ``test_mode``
+     - held high
 
 The ``shift`` mode's constraints leave scan_en free at the 40 ns period. With scan_en set to 1 only the
-shift paths would be timed, and capture would be timed in no mode. In functional timing the domains are
-apart and their crossings carry no hold check. In test mode they are joined on one tree, so a capture path
-from a ``pix_clk`` flop to a ``clk`` flop is an ordinary synchronous path that needs setup and hold. With
-scan_en free, those capture paths are timed at 40 ns and hold-repaired at both corners.
+shift paths would be timed, and capture would be timed in no mode. The ``clk`` and SPI trees are joined in
+test mode, so a capture path from a ``spi_sclk`` flop to a ``clk`` flop is an ordinary synchronous path
+that needs setup and hold, and it is timed at 40 ns and hold-repaired at both corners. The two trees of
+``clk`` and ``pix_clk`` reach their flops up to 1.5 ns apart although the pads are pulsed together, so the
+functional crossings between them keep their functional bounds and carry no hold check in test mode too. A
+pattern generator must treat the first stages of their synchronizers as unknown after a capture. Scan shift
+between the two trees passes through lockup latches, which hold each bit for half the period.
 
 
 Resets
@@ -1245,6 +1392,97 @@ The sustained workload also gives the activity for power and IR drop. The silico
 measured by the bench. It follows from the routed timing as described under Sort pulse timing.
 
 
+Hand-off ECO: doublet into waste
+================================
+
+The sections above specify the design as frozen at RTL freeze, and its layout is built and signed off as
+such. The hand-off ECO changes one function of that layout with metal changes to spare cells: a doublet also
+fires the waste output. This section gives the change. The ECO layout is signed off on its own
+configuration with the same limits, and the frozen layout stays as it is.
+
+After the ECO an entry that fires drives ``sort_out[3]`` when its output mask has the waste bit or its
+doublet bit is set. An entry holds the merged decisions of one closing line and its doublet bit is the OR of
+their doublet flags, so one doublet among them brings up the waste output for the whole fire. The waste
+pulse is an ordinary pulse of that fire. It rises in the same cycle as the fire's other outputs, at the
+programmed time, and lasts PULSE_WIDTH drop periods. A fire while ``sort_out[3]`` is already high restarts
+its count, as for any output. The outputs of the decisions' classes fire as before, so a doublet of class 1
+raises ``sort_out[1]`` and ``sort_out[3]`` together.
+
+The OR is taken after the fire stage register, where the doublet bit is registered beside the waste output
+register. It feeds both the waste output's pulse logic and LAST_FIRED bit 3, so the pulse keeps the timing
+of the other outputs and LAST_FIRED shows what the outputs did.
+
+.. list-table:: What the ECO changes
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Frozen design
+     - After the ECO
+   * - ``sort_out[3]`` at a fire
+     - the waste bit of the entry's mask
+     - the waste bit of the mask or the entry's doublet bit
+   * - ``sort_out[2:0]`` at a fire
+     - the entry's mask
+     - unchanged
+   * - LAST_FIRED bits 3:0
+     - the entry's mask
+     - the outputs that the fire drove, bit 3 set for a doublet
+   * - LAST_FIRED bit 4
+     - the entry's doublet bit
+     - unchanged
+   * - east bus records
+     - class and doublet flag as decided
+     - unchanged
+   * - late decision
+     - fires ``sort_out[3]`` alone
+     - unchanged
+   * - entry firing with SORT_ENABLE at 0
+     - drives nothing, LAST_FIRED not updated
+     - unchanged
+
+Example
+-------
+
+Take DROP_DELAY = 600 cycles (4,363.6 ns), PULSE_WIDTH = 2 and ``drop_phase`` every 800 ns, so DROP_PERIOD
+reads 110 cycles and a pulse lasts 220 cycles (1,600 ns). EXPORT_ENABLE is 0, so records are headers alone.
+Two cells that joined are tracked in slots 0 and 1, and a third cell in slot 2. All of them close on one
+line, whose END is launched at t_end and whose stamp is 0x001000. The joined cells give one decision of
+slot 0 with the doublet flag, which the tree classes 1, and slot 1 is released. The cell in slot 2 is
+classed 2 with no doublet flag. Both decisions join one entry with mask 0110 and doublet bit 1, which fires
+when the counter reaches 0x001000 + 600 - 15 = 0x001249.
+
+.. list-table:: Outputs and registers of the example
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Frozen design
+     - After the ECO
+   * - ``sort_out[0]``
+     - low
+     - low
+   * - ``sort_out[1]`` and ``sort_out[2]``
+     - rise at t_prog = t_end + 4,363.6 ns (in RTL simulation within (t_prog - T, t_prog]) and stay high
+       for 220 cycles
+     - the same
+   * - ``sort_out[3]``
+     - low
+     - rises with ``sort_out[1]`` and ``sort_out[2]`` and stays high for 220 cycles
+   * - LAST_FIRED
+     - 0x00124916 (mask 0110, doublet 1)
+     - 0x0012491E (mask 1110, doublet 1)
+   * - records
+     - one header with byte 0 at 0x41 and byte 1 at 0x00 (slot 0, doublet, class 1), one with byte 0 at
+       0x02 and byte 1 at 0x02 (slot 2, class 2), both with closure stamp 0x001000
+     - the same
+   * - RELEASED_SLOTS
+     - one more, for slot 1
+     - the same
+
+The two records of the line leave in an order that the design is free to choose.
+
+
 Known limitations
 =================
 
@@ -1258,5 +1496,9 @@ Known limitations
      - These lines are faster than the line rate. The emitter trails by up to one line for as long as they
        come, and the decision latency is not held within the 120-cycle target (89 and 138 cycles measured,
        under Decision latency). The latency run reports the case and does not judge it.
-   * - a closure that finds SLOTS entries in the closure queue
-     - The closure is dropped with no decision, pulse, record or count, so no register shows the loss.
+   * - SLOTS of 7 or more, with a line of SLOTS single-line cells on every other line at the fastest line
+       rate (at 7 slots only with tree accesses over SPI at the same time)
+     - The tree engine falls behind and the closure queue fills (under Closure queue). A closure that finds
+       it full is dropped with no decision, pulse or record. CLOSURE_DROPS counts it and
+       IRQ_STATUS.CLOSURE_DROP sets. The chip is built with SLOTS = 6, where the queue fills only when the
+       pixel path leaves reset while BIST runs.

@@ -15,7 +15,10 @@ module sdu_closure_queue #(
   input  logic        record_doublet,
   input  logic        record_oversize,
   input  logic [6:0]  record_height,
+  input  logic        record_crop,
+  input  logic [3:0]  record_origin,
   output logic        ring_full,
+  output logic        dropped,
   output logic [3:0]  ring_tail,
   output logic        readback_request,
   output logic [3:0]  readback_index,
@@ -47,7 +50,9 @@ module sdu_closure_queue #(
   output logic [3:0]  head_slot,
   output logic [23:0] head_close_stamp,
   output logic        head_doublet,
-  output logic        head_oversize
+  output logic        head_oversize,
+  output logic        head_crop,
+  output logic [3:0]  head_origin
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -59,6 +64,8 @@ module sdu_closure_queue #(
   logic        doublet [DEPTH];
   logic        oversize [DEPTH];
   logic [6:0]  height [DEPTH];
+  logic        crop [DEPTH];
+  logic [3:0]  origin [DEPTH];
 
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
@@ -82,6 +89,9 @@ module sdu_closure_queue #(
   assign readback_index = 4'(head);
   assign holding = (count != '0) || claimed;
 
+  // A closure that finds every ring entry taken has nowhere to store its record, so it is reported as lost
+  assign dropped = record_begin && !direct && ring_full;
+
   always_ff @(posedge clock) begin
     if (push) begin
       slot[tail] <= record_slot;
@@ -89,6 +99,8 @@ module sdu_closure_queue #(
       doublet[tail] <= record_doublet;
       oversize[tail] <= record_oversize;
       height[tail] <= record_height;
+      crop[tail] <= record_crop;
+      origin[tail] <= record_origin;
     end
   end
 
@@ -147,12 +159,16 @@ module sdu_closure_queue #(
       head_doublet <= record_doublet;
       head_oversize <= record_oversize;
       head_height <= record_height;
+      head_crop <= record_crop;
+      head_origin <= record_origin;
     end else if (pop) begin
       head_slot <= slot[head];
       head_close_stamp <= close_stamp[head];
       head_doublet <= doublet[head];
       head_oversize <= oversize[head];
       head_height <= height[head];
+      head_crop <= crop[head];
+      head_origin <= origin[head];
     end
   end
 

@@ -30,15 +30,9 @@ module sdu_core #(
 );
 
   // Clocks
-  logic pix_clock;
+  // The pixel domain stays on pix_clk in test mode as well, so that its input budget counts against the
+  // same tree in every mode. The tester pulses pix_clk together with clk.
   logic spi_clock;
-
-  sdu_clock_mux u_pix_clock_mux (
-    .clock_functional (pix_clk),
-    .clock_test       (clk),
-    .select_test      (test_mode),
-    .clock_out        (pix_clock)
-  );
 
   sdu_clock_mux u_spi_clock_mux (
     .clock_functional (spi_sclk),
@@ -142,6 +136,7 @@ module sdu_core #(
   logic               count_oversize;
   logic               count_decision;
   logic               count_line;
+  logic               count_closure_drop;
 
   // Line receiver
   logic               pixel_in_reset;
@@ -156,7 +151,7 @@ module sdu_core #(
   logic [7:0]         release_pointer;
 
   sdu_line_rx u_line_rx (
-    .pix_clock           (pix_clock),
+    .pix_clock           (pix_clk),
     .async_reset_n       (rst_n),
     .test_mode           (test_mode),
     .pix_valid           (pix_valid),
@@ -336,6 +331,8 @@ module sdu_core #(
   logic               record_doublet;
   logic               record_oversize;
   logic [6:0]         record_height;
+  logic               record_crop;
+  logic [3:0]         record_origin;
   logic               ring_full;
   logic [3:0]         ring_tail;
   logic               readback_request;
@@ -358,6 +355,8 @@ module sdu_core #(
     .emit_label                 (emit_label),
     .emit_line_start            (emit_line_start),
     .emit_open_mask             (emit_open_mask),
+    .emit_open_crop             (emit_open_crop),
+    .emit_open_origin           (emit_open_origin),
     .emit_line_end              (emit_line_end),
     .emit_close_mask            (emit_close_mask),
     .emit_release_mask          (emit_release_mask),
@@ -369,6 +368,8 @@ module sdu_core #(
     .record_doublet             (record_doublet),
     .record_oversize            (record_oversize),
     .record_height              (record_height),
+    .record_crop                (record_crop),
+    .record_origin              (record_origin),
     .ring_full                  (ring_full),
     .ring_tail                  (ring_tail),
     .readback_request           (readback_request),
@@ -407,6 +408,9 @@ module sdu_core #(
   logic [23:0]        decision_stamp;
   logic [12:0]        decision_area;
   logic [6:0]         decision_height;
+  logic               decision_crop;
+  logic [3:0]         decision_origin;
+  logic [SLOTS-1:0]   drop_bank_free;
 
   sdu_tree_engine #(
     .SLOTS (SLOTS)
@@ -419,6 +423,8 @@ module sdu_core #(
     .record_doublet          (record_doublet),
     .record_oversize         (record_oversize),
     .record_height           (record_height),
+    .record_crop             (record_crop),
+    .record_origin           (record_origin),
     .ring_full               (ring_full),
     .ring_tail               (ring_tail),
     .readback_request        (readback_request),
@@ -447,9 +453,13 @@ module sdu_core #(
     .decision_stamp          (decision_stamp),
     .decision_area           (decision_area),
     .decision_height         (decision_height),
+    .decision_crop           (decision_crop),
+    .decision_origin         (decision_origin),
     .tree_busy               (tree_busy),
     .count_decision          (count_decision),
     .count_depth_forced      (count_depth_forced),
+    .count_closure_drop      (count_closure_drop),
+    .drop_bank_free          (drop_bank_free),
     .tree_bist_enable        (bist_enable),
     .tree_bist_memory_enable (tree_memory_enable),
     .tree_bist_write         (bist_write),
@@ -486,9 +496,6 @@ module sdu_core #(
   );
 
   // Crop writer and export
-  logic [SLOTS-1:0]   bank_holds_crop;
-  logic [SLOTS*4-1:0] bank_origin;
-  logic [SLOTS-1:0]   bank_claim;
   logic [SLOTS-1:0]   bank_free;
   logic               crop_read_enable;
   logic [3:0]         crop_read_slot;
@@ -513,10 +520,8 @@ module sdu_core #(
     .emit_close_mask    (emit_close_mask),
     .emit_release_mask  (emit_release_mask),
     .bank_busy          (bank_busy),
-    .bank_holds_crop    (bank_holds_crop),
-    .bank_origin        (bank_origin),
-    .bank_claim         (bank_claim),
     .bank_free          (bank_free),
+    .drop_bank_free     (drop_bank_free),
     .read_enable        (crop_read_enable),
     .read_slot          (crop_read_slot),
     .read_address       (crop_read_address),
@@ -549,9 +554,8 @@ module sdu_core #(
     .decision_stamp       (decision_stamp),
     .decision_area        (decision_area),
     .decision_height      (decision_height),
-    .bank_holds_crop      (bank_holds_crop),
-    .bank_origin          (bank_origin),
-    .bank_claim           (bank_claim),
+    .decision_crop        (decision_crop),
+    .decision_origin      (decision_origin),
     .bank_free            (bank_free),
     .read_enable          (crop_read_enable),
     .read_slot            (crop_read_slot),
@@ -609,6 +613,7 @@ module sdu_core #(
     .count_oversize         (count_oversize),
     .count_decision         (count_decision),
     .count_line             (count_line),
+    .count_closure_drop     (count_closure_drop),
     .tree_request           (tree_request),
     .tree_write             (tree_write),
     .tree_address           (tree_address),

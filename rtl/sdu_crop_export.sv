@@ -1,5 +1,5 @@
 // Crop export: turns every decision into one record on the east bus, a 12-byte header and,
-// when the object's bank holds its crop, the 2,048 crop bytes read from that bank.
+// when the object opened with a bank, the 2,048 crop bytes read from that bank.
 // Records wait in a queue of 16 in decision order. The byte sequencer runs in clk and hands
 // each byte to the east_clk output registers through a toggle pair; east_clk is clk divided
 // by two from the same source, so both sides are timed as synchronous paths.
@@ -23,10 +23,9 @@ module sdu_crop_export #(
   input  logic [23:0]        decision_stamp,
   input  logic [12:0]        decision_area,
   input  logic [6:0]         decision_height,
+  input  logic               decision_crop,
+  input  logic [3:0]         decision_origin,
 
-  input  logic [SLOTS-1:0]   bank_holds_crop,
-  input  logic [SLOTS*4-1:0] bank_origin,
-  output logic [SLOTS-1:0]   bank_claim,
   output logic [SLOTS-1:0]   bank_free,
 
   output logic               read_enable,
@@ -60,9 +59,7 @@ module sdu_crop_export #(
   logic                   push;
   logic                   pop;
 
-  logic                   slot_has_crop;
   logic                   crop_follows;
-  logic [3:0]             slot_origin;
   logic [6:0]             height_saturated;
   logic [ENTRY_WIDTH-1:0] new_entry;
 
@@ -111,41 +108,29 @@ module sdu_crop_export #(
   logic                   taken_toggle;
 
   // New record
-  always_comb begin
-    slot_has_crop = 1'b0;
-    slot_origin = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (decision_slot == 4'(s)) begin
-        slot_has_crop = bank_holds_crop[s];
-        slot_origin = bank_origin[s*4 +: 4];
-      end
-    end
-  end
-
-  assign crop_follows = slot_has_crop & export_enable;
+  // The crop flag and origin come with the closure, since the slot may have opened again by now
+  assign crop_follows = decision_crop & export_enable;
   assign height_saturated = (decision_height > 7'd64) ? 7'd64 : decision_height;
   assign queue_full = queue_count[4];
   assign push = decision_valid & ~queue_full;
 
   assign new_entry = {crop_follows, decision_doublet, decision_depth, decision_oversize, decision_class,
                       decision_slot, decision_close_stamp, decision_stamp, decision_area, height_saturated,
-                      slot_origin};
+                      decision_origin};
 
   // Bank hand-back
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      bank_claim <= '0;
       bank_free <= '0;
       count_record_drop <= 1'b0;
       count_crop_drop <= 1'b0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        bank_claim[s] <= decision_valid & (decision_slot == 4'(s)) & slot_has_crop;
-        bank_free[s] <= (decision_valid & (decision_slot == 4'(s)) & slot_has_crop & ~(push & crop_follows))
+        bank_free[s] <= (decision_valid & (decision_slot == 4'(s)) & decision_crop & ~(push & crop_follows))
                       | (pop & head_crop & (head_slot == 4'(s)));
       end
       count_record_drop <= decision_valid & queue_full;
-      count_crop_drop <= decision_valid & ~queue_full & slot_has_crop & ~export_enable;
+      count_crop_drop <= decision_valid & ~queue_full & decision_crop & ~export_enable;
     end
   end
 

@@ -2,8 +2,7 @@
 // Four emitted pixels are packed into one word, and the word goes out on one write bus to
 // every bank whose window covers it, each with its own enable and address. A bank is busy
 // from the opening of an object with a crop until the export frees it, and the export reads
-// the banks through the same bank registers when no write is due. Every object's window
-// origin is kept until its decision, with or without a crop, for the record header.
+// the banks through the same bank registers when no write is due.
 module sdu_crop_writer #(
   parameter int SLOTS = 8
 ) (
@@ -24,10 +23,8 @@ module sdu_crop_writer #(
   input  logic [SLOTS-1:0]   emit_release_mask,
 
   output logic [SLOTS-1:0]   bank_busy,
-  output logic [SLOTS-1:0]   bank_holds_crop,
-  output logic [SLOTS*4-1:0] bank_origin,
-  input  logic [SLOTS-1:0]   bank_claim,
   input  logic [SLOTS-1:0]   bank_free,
+  input  logic [SLOTS-1:0]   drop_bank_free,
 
   input  logic               read_enable,
   input  logic [3:0]         read_slot,
@@ -85,26 +82,21 @@ module sdu_crop_writer #(
   // Window state per slot
   for (genvar s = 0; s < SLOTS; s++) begin : g_window
     logic opens;
-    logic closes;
     logic ends;
     logic released;
 
     assign opens = emit_valid & emit_line_start & emit_open_mask[s];
-    assign closes = emit_valid & emit_line_end & emit_close_mask[s];
     assign ends = emit_valid & emit_line_end & (emit_close_mask[s] | emit_release_mask[s]);
     assign released = emit_valid & emit_line_end & emit_release_mask[s];
 
-    // Origin of the open object, and of the closed one until its decision
-    // The slot may open again before the closed object's decision comes, so the header's origin is
-    // copied aside at closure.
+    // Origin of the open object
+    // Only the window uses it. The record's origin travels with the closure, since the slot may open again
+    // before the decision.
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         window_origin[s] <= '0;
-        bank_origin[s*4 +: 4] <= '0;
       end else if (opens) begin
         window_origin[s] <= emit_open_origin[s*4 +: 4];
-      end else if (closes) begin
-        bank_origin[s*4 +: 4] <= window_origin[s];
       end
     end
 
@@ -124,19 +116,14 @@ module sdu_crop_writer #(
 
     // Bank ownership
     // A pixel-path reset ends every open object, so a bank whose window is still open is freed. A closed
-    // object's crop stays, since its decision is still to come.
+    // object's crop stays, since its decision is still to come, unless the closure was dropped.
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         bank_busy[s] <= 1'b0;
-        bank_holds_crop[s] <= 1'b0;
       end else if (opens & emit_open_crop[s]) begin
         bank_busy[s] <= 1'b1;
-        bank_holds_crop[s] <= 1'b1;
-      end else if (released | bank_free[s] | (path_reset & window_active[s])) begin
+      end else if (released | bank_free[s] | drop_bank_free[s] | (path_reset & window_active[s])) begin
         bank_busy[s] <= 1'b0;
-        bank_holds_crop[s] <= 1'b0;
-      end else if (bank_claim[s]) begin
-        bank_holds_crop[s] <= 1'b0;
       end
     end
   end

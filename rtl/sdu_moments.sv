@@ -16,6 +16,8 @@ module sdu_moments #(
   input  logic [3:0]         emit_label,
   input  logic               emit_line_start,
   input  logic [SLOTS-1:0]   emit_open_mask,
+  input  logic [SLOTS-1:0]   emit_open_crop,
+  input  logic [SLOTS*4-1:0] emit_open_origin,
   input  logic               emit_line_end,
   input  logic [SLOTS-1:0]   emit_close_mask,
   input  logic [SLOTS-1:0]   emit_release_mask,
@@ -28,6 +30,8 @@ module sdu_moments #(
   output logic               record_doublet,
   output logic               record_oversize,
   output logic [6:0]         record_height,
+  output logic               record_crop,
+  output logic [3:0]         record_origin,
   input  logic               ring_full,
   input  logic [3:0]         ring_tail,
   input  logic               readback_request,
@@ -70,6 +74,8 @@ module sdu_moments #(
   logic [11:0]        x_squared;
   logic               line_start;
   logic [SLOTS-1:0]   open_mask;
+  logic [SLOTS-1:0]   open_crop;
+  logic [SLOTS*4-1:0] open_origin;
   logic               line_end;
   logic [SLOTS-1:0]   close_mask;
   logic [SLOTS-1:0]   release_mask;
@@ -94,6 +100,8 @@ module sdu_moments #(
   logic [6:0]         line_index [SLOTS];
   logic [SLOTS-1:0]   doublet;
   logic [SLOTS-1:0]   oversize;
+  logic [SLOTS-1:0]   crop;
+  logic [3:0]         origin [SLOTS];
   logic [23:0]        line_stamp;
 
   // Sequencer
@@ -124,6 +132,8 @@ module sdu_moments #(
   logic               fold_store;
   logic               fold_doublet;
   logic               fold_oversize;
+  logic               fold_crop;
+  logic [3:0]         fold_origin;
   logic [6:0]         fold_height;
   logic [5:0]         fold_y;
   logic [11:0]        fold_yy;
@@ -207,6 +217,8 @@ module sdu_moments #(
       pixel_xx_moment[c] <= x_squared * emit_data[8*c +: 8];
     end
     open_mask <= emit_open_mask;
+    open_crop <= emit_open_crop;
+    open_origin <= emit_open_origin;
     close_mask <= emit_close_mask;
     release_mask <= emit_release_mask;
     doublet_mask <= emit_doublet_mask;
@@ -312,11 +324,13 @@ module sdu_moments #(
       active <= '0;
       doublet <= '0;
       oversize <= '0;
+      crop <= '0;
       pending <= '0;
       closing <= '0;
       count_oversize <= 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         line_index[s] <= 7'd0;
+        origin[s] <= 4'd0;
       end
     end else begin
       count_oversize <= 1'b0;
@@ -340,6 +354,8 @@ module sdu_moments #(
             line_index[s] <= 7'd0;
             doublet[s] <= 1'b0;
             oversize[s] <= 1'b0;
+            crop[s] <= open_crop[s];
+            origin[s] <= open_origin[s*4 +: 4];
           end
         end
       end
@@ -404,6 +420,8 @@ module sdu_moments #(
       fold_height <= (line_index[choice_index] == LAST_LINE) ? LAST_LINE : line_index[choice_index] + 7'd1;
       fold_doublet <= |(choice & doublet_now);
       fold_oversize <= |(choice & oversize) || (line_index[choice_index] == LAST_LINE);
+      fold_crop <= |(choice & crop);
+      fold_origin <= origin[choice_index];
     end else if (busy && !reading_back && (step == 3'd2)) begin
       fold_store <= storing;
     end
@@ -506,6 +524,8 @@ module sdu_moments #(
   assign record_doublet = fold_doublet;
   assign record_oversize = fold_oversize;
   assign record_height = fold_height;
+  assign record_crop = fold_crop;
+  assign record_origin = fold_origin;
 
   // Moment SRAMs, one per channel
   sdu_sram_64x64 u_moment0 (

@@ -47,6 +47,7 @@ module sdu_regs #(
   input  logic               count_oversize,
   input  logic               count_decision,
   input  logic               count_line,
+  input  logic               count_closure_drop,
 
   output logic               tree_request,
   output logic               tree_write,
@@ -59,7 +60,7 @@ module sdu_regs #(
 );
 
   localparam logic [31:0] IDENTITY = 32'h5344_0100 + 32'(SLOTS);
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 13;
 
   logic [15:0]         counter [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
@@ -67,9 +68,9 @@ module sdu_regs #(
   logic                counter_address;
   logic                tree_address_hit;
   logic [3:0]          pulse_width_written;
-  logic [6:0]          irq_status;
-  logic [6:0]          irq_enable;
-  logic [6:0]          irq_event;
+  logic [7:0]          irq_status;
+  logic [7:0]          irq_enable;
+  logic [7:0]          irq_event;
   logic                bist_done_before;
   logic                drop_lost_before;
   logic [31:0]         tree_low_word;
@@ -100,7 +101,7 @@ module sdu_regs #(
             export_enable <= register_write_data[2];
             bist_start <= register_write_data[8];
           end
-          16'h0004: irq_enable <= register_write_data[6:0];
+          16'h0004: irq_enable <= register_write_data[7:0];
           16'h0005: drop_delay <= register_write_data[23:0];
           16'h0006: pulse_width_written <= register_write_data[3:0];
           default: begin
@@ -116,8 +117,8 @@ module sdu_regs #(
   assign pulse_width = (pulse_width_written == 4'd0) ? 4'd1 : pulse_width_written;
 
   // Interrupts
-  assign irq_event = {count_record_drop, count_depth_forced, count_late, count_overflow, count_lost_line,
-                      drop_lost & ~drop_lost_before, bist_done & ~bist_done_before};
+  assign irq_event = {count_closure_drop, count_record_drop, count_depth_forced, count_late, count_overflow,
+                      count_lost_line, drop_lost & ~drop_lost_before, bist_done & ~bist_done_before};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -130,7 +131,7 @@ module sdu_regs #(
       drop_lost_before <= drop_lost;
       // A new event wins over a clear in the same cycle
       if (register_write & (register_address == 16'h0003)) begin
-        irq_status <= (irq_status & ~register_write_data[6:0]) | irq_event;
+        irq_status <= (irq_status & ~register_write_data[7:0]) | irq_event;
       end else begin
         irq_status <= irq_status | irq_event;
       end
@@ -140,8 +141,8 @@ module sdu_regs #(
 
   // Event counters
   assign crop_drop_events = {count_crop_drop, count_crop_drop_export};
-  assign counter_event = {count_line, count_decision, count_oversize, count_depth_forced, count_overflow,
-                          count_late, count_record_drop, |crop_drop_events, count_released_slot,
+  assign counter_event = {count_closure_drop, count_line, count_decision, count_oversize, count_depth_forced,
+                          count_overflow, count_late, count_record_drop, |crop_drop_events, count_released_slot,
                           count_ignored_object, count_malformed_run, count_lost_line};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
@@ -203,8 +204,8 @@ module sdu_regs #(
         16'h0001: read_value = {23'd0, 1'b0, 5'd0, export_enable, pixel_reset, sort_enable};
         16'h0002: read_value = {25'd0, tree_busy, pixel_in_reset, drop_lost, bist_refused, bist_fail, bist_done,
                                 bist_busy};
-        16'h0003: read_value = {25'd0, irq_status};
-        16'h0004: read_value = {25'd0, irq_enable};
+        16'h0003: read_value = {24'd0, irq_status};
+        16'h0004: read_value = {24'd0, irq_enable};
         16'h0005: read_value = {8'd0, drop_delay_in_use};
         16'h0006: read_value = {28'd0, pulse_width};
         16'h0007: read_value = {12'd0, drop_period};

@@ -15,6 +15,8 @@ module sdu_tree_engine #(
   input  logic        record_doublet,
   input  logic        record_oversize,
   input  logic [6:0]  record_height,
+  input  logic        record_crop,
+  input  logic [3:0]  record_origin,
   output logic        ring_full,
   output logic [3:0]  ring_tail,
   output logic        readback_request,
@@ -46,10 +48,14 @@ module sdu_tree_engine #(
   output logic [23:0] decision_stamp,
   output logic [12:0] decision_area,
   output logic [6:0]  decision_height,
+  output logic        decision_crop,
+  output logic [3:0]  decision_origin,
 
   output logic        tree_busy,
   output logic        count_decision,
   output logic        count_depth_forced,
+  output logic        count_closure_drop,
+  output logic [SLOTS-1:0] drop_bank_free,
 
   input  logic        tree_bist_enable,
   input  logic        tree_bist_memory_enable,
@@ -90,6 +96,9 @@ module sdu_tree_engine #(
   logic [23:0] head_close_stamp;
   logic        head_doublet;
   logic        head_oversize;
+  logic        head_crop;
+  logic [3:0]  head_origin;
+  logic        dropped;
 
   // Feature unit
   logic         job_start;
@@ -103,6 +112,8 @@ module sdu_tree_engine #(
   logic [23:0]  next_close_stamp;
   logic         next_doublet;
   logic         next_oversize;
+  logic         next_crop;
+  logic [3:0]   next_origin;
 
   // Walk
   state_t      state;
@@ -117,6 +128,8 @@ module sdu_tree_engine #(
   logic [23:0] current_close_stamp;
   logic        current_doublet;
   logic        current_oversize;
+  logic        current_crop;
+  logic [3:0]  current_origin;
   logic        copy_features;
   logic        ready_soon;
   logic        ready_now;
@@ -146,7 +159,10 @@ module sdu_tree_engine #(
     .record_doublet       (record_doublet),
     .record_oversize      (record_oversize),
     .record_height        (record_height),
+    .record_crop          (record_crop),
+    .record_origin        (record_origin),
     .ring_full            (ring_full),
+    .dropped              (dropped),
     .ring_tail            (ring_tail),
     .readback_request     (readback_request),
     .readback_index       (readback_index),
@@ -177,7 +193,9 @@ module sdu_tree_engine #(
     .head_slot          (head_slot),
     .head_close_stamp   (head_close_stamp),
     .head_doublet       (head_doublet),
-    .head_oversize      (head_oversize)
+    .head_oversize      (head_oversize),
+    .head_crop          (head_crop),
+    .head_origin        (head_origin)
   );
 
   // Feature formation into the next set
@@ -214,6 +232,8 @@ module sdu_tree_engine #(
       next_close_stamp <= head_close_stamp;
       next_doublet <= head_doublet;
       next_oversize <= head_oversize;
+      next_crop <= head_crop;
+      next_origin <= head_origin;
     end
   end
 
@@ -242,6 +262,8 @@ module sdu_tree_engine #(
       current_close_stamp <= next_close_stamp;
       current_doublet <= next_doublet;
       current_oversize <= next_oversize;
+      current_crop <= next_crop;
+      current_origin <= next_origin;
     end
   end
 
@@ -387,6 +409,22 @@ module sdu_tree_engine #(
   assign decision_close_stamp = current_close_stamp;
   assign decision_area = current_feature[20][12:0];
   assign decision_height = current_feature[21][6:0];
+  assign decision_crop = current_crop;
+  assign decision_origin = current_origin;
+
+  // Lost closure
+  // A dropped closure never reaches the export, so its bank is handed back here.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      count_closure_drop <= 1'b0;
+      drop_bank_free <= '0;
+    end else begin
+      count_closure_drop <= dropped;
+      for (int s = 0; s < SLOTS; s++) begin
+        drop_bank_free[s] <= dropped && record_crop && (record_slot == 4'(s));
+      end
+    end
+  end
 
   assign count_decision = decision_valid;
   assign tree_busy = (state == ROOT) || (state == LOAD) || (state == COMPARE) || job_busy || holding || next_full;
