@@ -1,10 +1,15 @@
 # Test mode at 25 MHz, scan shift and capture
 
 # Core clock
-# In test mode the pixel and SPI domains take clk through their clock muxes and the east divider is
-# bypassed, so clk is the only clock and pix_clk and spi_sclk clock nothing.
+# In test mode the SPI domain takes clk through its clock mux and the east divider is bypassed, so
+# spi_sclk clocks nothing.
 set test_period 40.0
 create_clock -name clk -period $test_period [get_ports clk]
+
+# Pixel clock
+# The pixel domain stays on its own pad in test mode, and the tester pulses pix_clk with the same
+# edges as clk, so the pixel inputs count against the tree that clocks them in every mode.
+create_clock -name pix_clk -period $test_period [get_ports pix_clk]
 
 # Forwarded east bus clock
 create_generated_clock -name ebus_clk -source [get_ports clk] -divide_by 1 [get_ports ebus_clk]
@@ -12,7 +17,7 @@ create_generated_clock -name ebus_clk -source [get_ports clk] -divide_by 1 [get_
 # Mode
 # Test mode selects the test clock muxes, bypasses the reset synchronizers and masks the other reset sources.
 # scan_en stays free, so that shift paths and capture paths are both timed and hold-repaired, capture
-# between the clock trees that test mode joins included.
+# between the clk and SPI trees that test mode joins included.
 set_case_analysis 1 [get_ports test_mode]
 
 # The tester holds rst_n high while it shifts and captures, since in test mode rst_n reaches every reset
@@ -25,9 +30,29 @@ source [file join [file dirname [info script]] board.sdc]
 # Tester budgets
 # Every timed pin, scan ports included, gets 40% of the test period each way.
 set tester_budget [expr {0.4 * $test_period}]
-set tester_inputs [get_ports {pix_valid pix_data* spi_csn spi_mosi scan_en scan_in*}]
+set tester_inputs [get_ports {spi_csn spi_mosi scan_en scan_in*}]
 set_input_delay -clock clk -max $tester_budget $tester_inputs
 set_input_delay -clock clk -min 0.0 $tester_inputs
 set tester_outputs [get_ports {ebus_valid ebus_sop ebus_eop ebus_data* sort_out* spi_miso scan_out*}]
 set_output_delay -clock clk -max $tester_budget $tester_outputs
 set_output_delay -clock clk -min 0.0 $tester_outputs
+set west_bus [get_ports {pix_valid pix_data*}]
+set_input_delay -clock pix_clk -max $tester_budget $west_bus
+set_input_delay -clock pix_clk -min 0.0 $west_bus
+
+# Crossings between clk and pix_clk
+# The functional crossings keep their functional bounds and carry no hold check, because the two trees
+# reach their flops up to 1.5 ns apart although the tester pulses both pads together, and the Gray counts,
+# synchronizers and held FIFO words are built for an unknown phase. Where a chain passes between the two
+# trees, a lockup latch open while the launching clock is low holds each bit for half the period, far
+# beyond that difference.
+# The bounds name registers, not clocks, so that the tester's inputs stay timed against the tree they
+# enter.
+set pixel_registers [all_registers -clock pix_clk]
+set core_registers [all_registers -clock clk]
+set_max_delay 7.0 -ignore_clock_latency -from $pixel_registers -to $core_registers
+set_max_delay 7.0 -ignore_clock_latency -from $core_registers -to $pixel_registers
+set_false_path -hold -from $pixel_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $pixel_registers
+set_max_delay 1.0 -ignore_clock_latency -from [get_cells {u_core.u_line_rx.line_gray*}] \
+  -to [get_cells {u_core.u_line_rx.u_line_sync.first_stage*}]

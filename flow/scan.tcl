@@ -63,8 +63,9 @@ proc output_net {inst pin} {
 
 # Source of a clock tree
 # We follow the clock back through buffers, inverters and clock gates. A clock mux, a
-# pad or a port starts a tree, so the test muxes of the pixel, SPI and east clocks each
-# start one, and all of them carry clk in scan shift.
+# pad or a port starts a tree, so the pixel clock pad and the test muxes of the SPI and east
+# clocks each start one. In scan shift the SPI and east trees carry clk, and the pixel tree
+# carries pix_clk, which the tester pulses together with clk.
 proc clock_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -96,7 +97,7 @@ proc serpentine_key {inst} {
 
 # Kind of a clock tree, by the cell that starts it
 proc tree_kind {root} {
-  foreach {pattern kind} {*u_pix_clock_mux* pix *u_spi_clock_mux* spi *u_east_divider* east u_pad_clk* core} {
+  foreach {pattern kind} {u_pad_pix_clk* pix *u_spi_clock_mux* spi *u_east_divider* east u_pad_clk* core} {
     if {[string match $pattern $root]} {
       return $kind
     }
