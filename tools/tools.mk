@@ -9,8 +9,9 @@ TOOLS := gatesyn laypnr poppy eqcheck signoff
 # Place and route, for the layout steps of flow/flow.mk, and the hooks that hold the
 # router's own commands
 PNR := laypnr
-PNR_HOOKS := ROUTED_REPAIR_TCL=tools/routed_repair.tcl ROUTE_CHECK_TCL=tools/route_check.tcl
-PNR_HOOK_FILES := tools/routed_repair.tcl tools/route_check.tcl
+PNR_HOOKS := ROUTED_REPAIR_TCL=tools/routed_repair.tcl ROUTE_CHECK_TCL=tools/route_check.tcl \
+  EXTRACT_TIMING_TCL=tools/extract_timing.tcl
+PNR_HOOK_FILES := tools/routed_repair.tcl tools/route_check.tcl tools/extract_timing.tcl
 
 # Synthesis
 # The netlist is rebuilt when SLOTS changes, through the file that records it.
