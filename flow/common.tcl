@@ -121,3 +121,45 @@ proc report_utilization {} {
   puts [format "utilization: %.1f%% (cells %.0f um2, core less SRAMs and halos %.0f um2)" \
     [expr {100 * $cells / $free}] [expr {$cells / $scale}] [expr {$free / $scale}]]
 }
+
+
+# Extraction rules at a corner's capacitance
+# Sign-off reads the kit's rules with the capacitance 12% over nominal at the slow corner and 12%
+# under at the fast one. This writes a run-time copy of the rules with every coupling and fringe
+# value scaled by that factor, resistance unchanged.
+proc corner_rules {factor name} {
+  set channel [open $::kit/rcx_patterns.rules]
+  set lines [split [read $channel] \n]
+  close $channel
+  set scaled {}
+  set in_table 0
+  foreach line $lines {
+    if {[string match "DIST count*" $line]} {
+      set in_table 1
+    } elseif {[string match "END DIST*" $line]} {
+      set in_table 0
+    } elseif {$in_table && [llength $line] == 4} {
+      lassign $line distance coupling fringe resistance
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] \
+        [expr {$fringe * $factor}] $resistance]
+    }
+    lappend scaled $line
+  }
+  set path $::build/rcx_$name.rules
+  set channel [open $path w]
+  puts -nonewline $channel [join $scaled \n]
+  close $channel
+  return $path
+}
+
+# Extraction for reports, at the rules in extraction_rules
+# The router's hook hands its extraction to the timer; without it the plain command does.
+proc extract_for_reports {} {
+  global extraction_rules
+  if {[info exists ::env(EXTRACT_TIMING_TCL)]} {
+    source $::env(EXTRACT_TIMING_TCL)
+  } else {
+    extract_parasitics -ext_model_file $extraction_rules
+  }
+}
+

@@ -24,19 +24,22 @@ write_db $build/droute.odb
 # the pad at the slow corner, while the tester may change scan_en and scan_in at the edge,
 # so hold into each chain's first flop and every scan enable pin needs that much delay.
 # Repaired in shift alone, that delay broke the functional budgets of the same paths.
-# Sign-off extracts with the capacitance 12% over nominal at the slow corner and 12% under
-# at the fast one, where this step takes it nominal. Its first run found setup 0.05 ns
-# and hold 0.003 ns worse than this step, so the margins are 0.1 and 0.08 ns.
+# Sign-off reads the capacitance 12% over nominal at the slow corner and 12% under at the
+# fast one. The repair extracts once for both corners, so it takes the slow corner's rules:
+# over sign-off's worst 100 endpoints of each mode its setup at the slow corner then read
+# 0.01 ns worse to 0.14 ns better than sign-off's, and its hold at the fast corner up to
+# 0.13 ns better, which the margins cover (runs/correlation.rst).
+set extraction_rules [corner_rules 1.12 slow]
 set setup_margin 0.1
-set hold_margin 0.08
+set hold_margin 0.15
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   source $::env(ROUTED_REPAIR_TCL)
 }
 
 write_db $build/routed.odb
 
-# Reports on extracted wires, both corners
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+# Reports on extracted wires, both corners at the slow corner's capacitance, as the repair saw them
+extract_for_reports
 report_utilization
 report_design_area
 report_clock_skew

@@ -13,12 +13,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_IOPad*}
 
 # Last repair
-# A second round on extracted wires takes up what sign-off reads worse than the repair
-# before: its capacitance lies 12% off nominal at both corners, and the first sign-off run
-# left ten pixel inputs 0.04 ns short of hold in shift at the fast corner and the tree
-# SRAM's address 0.007 ns short of setup. It runs ahead of decap, since with decap in
-# place the repair's legalization found gaps that no filler fits.
-set setup_margin 0.15
+# A second round on extracted wires, with the slow corner's rules and margins as in the first
+# (flow/droute.tcl). It runs ahead of decap, since with decap in place the repair's
+# legalization found gaps that no filler fits.
+set extraction_rules [corner_rules 1.12 slow]
+set setup_margin 0.12
 set hold_margin 0.15
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   source $::env(ROUTED_REPAIR_TCL)
@@ -66,8 +65,8 @@ check_antennas
 write_db $build/finished.odb
 write_def $build/finished.def
 
-# Reports on extracted wires, every mode and corner
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+# Reports on extracted wires, every mode and corner at the slow corner's capacitance, as the repair saw them
+extract_for_reports
 report_utilization
 report_design_area
 puts [format "decap: %.1f%% of logic cell area" [expr {100 * [cell_area sg13g2_decap_*] / [logic_area]}]]

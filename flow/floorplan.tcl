@@ -6,7 +6,27 @@ source [file join [file dirname [info script]] common.tcl]
 read_lef $kit/lef/sg13g2_tech.lef
 read_lef $kit/lef/sg13g2_stdcell.lef
 read_lef $kit/lef/sg13g2_io.lef
-read_lef $kit/lef/bondpad_70x70.lef
+
+# Bond pads
+# The extraction of the layout steps reads a pin's shapes as wire of its net, so the kit's bond
+# pad, whose pin is six stacked 70 um plates, would put 1.2 pF on every pad net where sign-off
+# reads none; with the board driver of an input that put 2 ns on the clock's arrival. The steps
+# therefore read a run-time copy of its view whose pin is only the 3 um strip that meets the pad's
+# own pin. The obstructions keep the whole plates, and the GDS takes the kit's cell.
+set channel [open $kit/lef/bondpad_70x70.lef]
+set bond_pad_view [read $channel]
+close $channel
+set pin_start [string first "  PIN pad" $bond_pad_view]
+set pin_end [string first "  END pad" $bond_pad_view]
+set pin_text [string range $bond_pad_view $pin_start $pin_end]
+if {[regsub -all {RECT 0 0 70.0 70.0 ;} $pin_text {RECT 0 67.0 70.0 70.0 ;} pin_text] != 6} {
+  error "bond pad view: not the six plates of 70 um expected"
+}
+set bond_pad_view [string replace $bond_pad_view $pin_start $pin_end $pin_text]
+set channel [open $build/bondpad_70x70.lef w]
+puts -nonewline $channel $bond_pad_view
+close $channel
+read_lef $build/bondpad_70x70.lef
 foreach master $sram_masters {
   read_lef $kit/lef/$master.lef
 }

@@ -129,27 +129,35 @@ foreach inst [$block getInsts] {
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] $pad_cells
 
 # Signal ports on the bond pads' Metal5
-# Signals stay at or below Metal5, so each signal port's pin is drawn on the Metal5 plate of its
-# bond pad, under the TopMetal2 plate that is bonded. Supply ports stay on TopMetal2.
+# Signals stay at or below Metal5, so each signal port's pin is drawn on Metal5 over the strip of
+# its bond pad's pin, where the bond pad meets the pad. Supply ports stay on TopMetal2.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set moved_pins 0
 foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach bpin [$bterm getBPins] {
-    set boxes {}
-    foreach box [$bpin getBoxes] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set strip NULL
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+      set strip [$iterm getBBox]
     }
-    odb::dbBPin_destroy $bpin
-    set pin [odb::dbBPin_create $bterm]
-    foreach box $boxes {
-      odb::dbBox_create $pin $metal5 {*}$box
-    }
-    $pin setPlacementStatus FIRM
-    incr moved_pins
   }
+  if {$strip eq "NULL"} {
+    error "no bond pad on port [$bterm getName]"
+  }
+  set pad_pin [[$block findInst [port_pad [$bterm getName]]] findITerm pad]
+  if {![$strip intersects [$pad_pin getBBox]]} {
+    error "the bond pad of [$bterm getName] does not meet its pad's pin"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $metal5 [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]
+  $pin setPlacementStatus FIRM
+  incr moved_pins
 }
 puts "signal port pins on Metal5: $moved_pins"
 

@@ -47,3 +47,20 @@ layout-picture:
 	KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(PNR_DIR)/final.def PICTURE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -threads $(REPORT_THREADS) -gui -exit flow/picture_final.tcl
 	@test -f $(LAYOUT_PICTURE) || { echo "layout-picture: no picture was written"; exit 1; }
+
+# Slack of the layout steps against sign-off's, at sign-off's worst 100 endpoints of each mode,
+# corner and check, from a sign-off run's out folder on the same layout. The steps' view is that of
+# the last repair, on the finished database before the bond pads go in.
+CORRELATION_DB ?= $(PNR_DIR)/finished.odb
+CORRELATION_DIR ?= build/correlation
+SIGNOFF_OUT ?= build/signoff/sdu_chip
+
+.PHONY: timing-correlation
+timing-correlation:
+	mkdir -p $(CORRELATION_DIR)
+	LAYOUT_DB=$(CORRELATION_DB) OUT_DIR=$(CORRELATION_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=constraints/shift.sdc \
+	  BIST_SDC=constraints/bist.sdc FLOW_DIR=flow KIT_DIR=$(KIT_DIR) PNR_DIR=$(CORRELATION_DIR) \
+	  THREADS=$(REPORT_THREADS) $(PNR_HOOKS) $(PNR) -exit -log $(CORRELATION_DIR)/endpoints.log \
+	  scripts/timing_endpoints.tcl
+	$(PYTHON) scripts/timing_correlation.py --flow $(CORRELATION_DIR) --signoff $(SIGNOFF_OUT) \
+	  | tee $(CORRELATION_DIR)/correlation.txt
