@@ -66,6 +66,16 @@ if not layout.has_cell(args.top):
     fail(f"{args.def_file} has no design {args.top}")
 top = layout.cell(args.top)
 dbu = layout.dbu
+
+
+# Drawing grid of the kit, 5 nm
+drawing_grid = round(0.005 / dbu)
+
+
+def on_grid(value):
+    return drawing_grid * (value // drawing_grid)
+
+
 step(f"read {args.def_file}")
 
 # Merge the cells' layouts
@@ -333,6 +343,7 @@ def place(fill_index, share):
     area = fill_area.bbox()
     edge = gap // 2
     origin = area.p1 + db.Vector(gap - edge, gap - edge)
+    origin = db.Point(on_grid(origin.x), on_grid(origin.y))
     step_x, step_y = pieces[0]["row"].x, pieces[0]["column"].y
     tile_x = step_x * max(1, round(tile_target / (step_x * dbu)))
     tile_y = step_y * max(1, round(tile_target / (step_y * dbu)))
@@ -364,14 +375,17 @@ def place(fill_index, share):
                 region = free
                 if piece["opening"]:
                     region = free.sized(-piece["opening"]).sized(piece["opening"]) & free
+                # Later passes shift the grid by a share of its step. Every origin stays on the
+                # kit's 5 nm drawing grid, which a placement free of any origin does not keep.
                 passes = 1 if piece["placement"] == "grid" else piece["placement"]
-                for _ in range(passes):
+                for index in range(passes):
                     if region.is_empty():
                         break
                     left = db.Region()
+                    shift = db.Vector(on_grid(piece["row"].x * index // passes),
+                                      on_grid(piece["column"].y * index // passes))
                     placer.fill_region(region, piece["cell"], piece["box"], piece["row"], piece["column"],
-                                       origin if piece["placement"] == "grid" else None,
-                                       left, db.Vector(gap, gap), None)
+                                       origin + shift, left, db.Vector(gap, gap), None)
                     region = left
 
                 # A region made from a shape iterator reads the layout lazily, so the
