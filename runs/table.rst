@@ -102,4 +102,35 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - 61.7% (command's utilisation with macros), cell area 1.61 mm2
      - 74,029
 
+   * - signoff_second
+     - 1939abd (timing ECO), GDS of 7c2978b, whole sign-off
+     - GDS, whole sign-off
+     - met
+     - 0.00
+     - -0.005 (shift, fast, 2 endpoints)
+     - 0 router violations
+     - 2,496 fill pieces off the 5 nm grid; density and fill spacing clean; LVS clean
+     - cell area 1.63 mm2
+     - 74,029
+   * - correlation (r3)
+     - 12364e3 RTL, repair on the slow corner's rules, kit bond pad view
+     - final DEF, slack check
+     - -0.558 (func and bist, slow, multiplier; 162 endpoints)
+     - -34.79
+     - +0.110
+     - 0 router violations
+     - not run
+     - 55.9%
+     - 74,135
+   * - correlation (r4)
+     - 3a74a3b
+     - final DEF, slack check
+     - met in every mode and corner
+     - 0.00
+     - +0.124
+     - 289 tracks at global route, 0 router violations
+     - not run
+     - 55.9%, decap 11.2%
+     - 74,135
+
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
