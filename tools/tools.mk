@@ -84,7 +84,7 @@ reset-unknowns-fault:
 .PHONY: reset-unknowns reset-unknowns-fault
 
 # Scan shift simulation through every chain of a netlist
-SCAN_NETLIST ?= build/pnr/final.v
+SCAN_NETLIST ?= $(PNR_DIR)/final.v
 SCAN_DIR ?= build/scan
 SCAN_THREADS ?= 2
 SCAN_SHIFT_FILES := tools/scan_shift.sh tools/logic_netlist.tcl scripts/scan_chains.tcl \
