@@ -182,13 +182,13 @@ package sdu_model_pkg;
     endfunction
 
     // A pixel word of column c is passed when the emitter sends x = c and the END when the line ends (column
-    // LINE_PIXELS). A header (column -1 - x) is passed by the time its run starts, and may go as early as its
-    // line's start. The write side sees a release up to four pixel periods and three core cycles late.
+    // LINE_PIXELS). A header (column -1 - x) is passed with its run's first pixel (specification, Word release).
+    // The write side sees a release up to four pixel periods and three core cycles late.
     function real release_early(sdu_held_line line, int c);
       if (c >= LINE_PIXELS)
         return line.finish_early;
       if (c < 0)
-        return line.start_early;
+        return line.start_early + (-1 - c) * core_ns;
       return line.start_early + c * core_ns;
     endfunction
 

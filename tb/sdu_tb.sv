@@ -38,6 +38,8 @@ module sdu_tb;
   localparam int COUNT_OVERSIZE_OBJECTS = 9;
   localparam int COUNT_DECISIONS = 10;
   localparam int COUNT_LINES = 11;
+  localparam int COUNT_CLOSURE_DROPS = 12;
+  localparam int COUNTERS = 13;
 
   localparam int IRQ_BIST_DONE = 0;
   localparam int IRQ_DROP_LOST = 1;
@@ -46,6 +48,7 @@ module sdu_tb;
   localparam int IRQ_LATE_DECISION = 4;
   localparam int IRQ_DEPTH_FORCED = 5;
   localparam int IRQ_RECORD_DROP = 6;
+  localparam int IRQ_CLOSURE_DROP = 7;
 
   // Pads
   logic clk;
@@ -131,9 +134,16 @@ module sdu_tb;
   int drop_train_keep = 0;
   int fire_offset_seen = 0;
   bit fire_offset_known = 1'b0;
-  int baseline[12];
-  int counter_read[12];
+  int baseline[COUNTERS];
+  int counter_read[COUNTERS];
+  int closure_drops = 0;
+  bit closure_drop_flagged = 1'b0;
+  // Records whose contents the model cannot know are counted and checked for length alone
+  bit records_unjudged = 1'b0;
+  int unjudged_records = 0;
   int missing_records = 0;
+  // Cycles after its line's END by which a header-only record has freed its bank, where a case knows them
+  int bank_free_bound_cycles = 0;
   real reset_release_ns = 0.0;
   bit core_in_reset = 1'b1;
   bit outputs_checked = 1'b0;
@@ -162,6 +172,10 @@ module sdu_tb;
   int matched_latency[$];
   int matched_class[$];
   bit matched_depth[$];
+  int matched_slot[$];
+  int matched_origin[$];
+  real matched_sop_ns[$];
+  real matched_end_ns[$];
   real first_crop_sop_ns = 1.0e30;
 
   // Pulses
@@ -473,11 +487,12 @@ module sdu_tb;
     bit [31:0] words[$];
     words.push_back(control_word(sort_on, 1'b0, export_on, 1'b0));
     words.push_back(32'd0);
-    words.push_back(32'h7f);
-    words.push_back(32'h7f);
+    words.push_back(32'hff);
+    words.push_back(32'hff);
     words.push_back(32'(delay));
     words.push_back(32'(width));
     spi_write(ADDRESS_CONTROL, words);
+    closure_drop_flagged = 1'b0;
     sort_enable = sort_on;
     export_enable = export_on;
     set_delay_mirror(delay);
@@ -517,7 +532,7 @@ module sdu_tb;
       tree.node[n] = nodes[n];
   endtask
 
-  function automatic void model_counts(output int count[12]);
+  function automatic void model_counts(output int count[COUNTERS]);
     count[COUNT_LOST_LINES] = receiver.lost_lines;
     count[COUNT_MALFORMED_RUNS] = receiver.malformed_runs;
     count[COUNT_IGNORED_OBJECTS] = labeler.ignored_objects;
@@ -530,26 +545,31 @@ module sdu_tb;
     count[COUNT_OVERSIZE_OBJECTS] = labeler.oversize_objects;
     count[COUNT_DECISIONS] = labeler.decisions;
     count[COUNT_LINES] = receiver.lines;
+    count[COUNT_CLOSURE_DROPS] = closure_drops;
   endfunction
 
   function automatic void take_baseline();
     model_counts(baseline);
   endfunction
 
-  // Counters since the last baseline, as the chip must show them (16 bits, saturating)
-  task automatic check_counters(input bit [11:0] mask);
+  // Counters since the last baseline, as the chip must show them (16 bits, saturating). CLOSURE_DROPS is always
+  // checked: at SLOTS = 6 the closure queue cannot fill in operation, so it stays at the count of the one case
+  // that fills it on purpose.
+  task automatic check_counters(input bit [11:0] low_mask);
     logic [31:0] words[$];
-    int count[12];
+    int count[COUNTERS];
     int wanted;
-    string names[12];
+    bit [COUNTERS-1:0] mask;
+    string names[COUNTERS];
     names = '{"LOST_LINES", "MALFORMED_RUNS", "IGNORED_OBJECTS", "RELEASED_SLOTS", "CROP_DROPS", "RECORD_DROPS",
-              "LATE_DECISIONS", "QUEUE_OVERFLOWS", "DEPTH_FORCED", "OVERSIZE_OBJECTS", "DECISIONS", "LINES"};
+              "LATE_DECISIONS", "QUEUE_OVERFLOWS", "DEPTH_FORCED", "OVERSIZE_OBJECTS", "DECISIONS", "LINES", "CLOSURE_DROPS"};
+    mask = {1'b1, low_mask};
     model_counts(count);
-    spi_read(ADDRESS_COUNTERS, 12, words);
-    note($sformatf("counters: lost lines %0d, malformed runs %0d, ignored %0d, released %0d, crop drops %0d, record drops %0d, late %0d, overflows %0d, depth forced %0d, oversize %0d, decisions %0d, lines %0d",
+    spi_read(ADDRESS_COUNTERS, COUNTERS, words);
+    note($sformatf("counters: lost lines %0d, malformed runs %0d, ignored %0d, released %0d, crop drops %0d, record drops %0d, late %0d, overflows %0d, depth forced %0d, oversize %0d, decisions %0d, lines %0d, closure drops %0d",
                    words[0], words[1], words[2], words[3], words[4], words[5], words[6], words[7], words[8], words[9],
-                   words[10], words[11]));
-    for (int i = 0; i < 12; i++) begin
+                   words[10], words[11], words[12]));
+    for (int i = 0; i < COUNTERS; i++) begin
       counter_read[i] = words[i];
       wanted = count[i] - baseline[i];
       if (i == COUNT_LOST_LINES && breaking("lost_after_reset"))
@@ -563,7 +583,7 @@ module sdu_tb;
 
   task automatic clear_counters();
     bit [31:0] words[$];
-    repeat (12) words.push_back(32'd0);
+    repeat (COUNTERS) words.push_back(32'd0);
     spi_write(ADDRESS_COUNTERS, words);
     take_baseline();
   endtask
@@ -573,8 +593,10 @@ module sdu_tb;
     spi_read1(ADDRESS_IRQ_STATUS, value);
     if ((value[6:0] & mask) != (wanted & mask))
       fail($sformatf("IRQ_STATUS reads %02h, expected %02h under mask %02h", value[6:0], wanted, mask));
-    if (value[31:7] != 0)
-      fail($sformatf("IRQ_STATUS reads %08h, bits above 6 set", value));
+    if (value[IRQ_CLOSURE_DROP] != closure_drop_flagged)
+      fail($sformatf("IRQ_STATUS.CLOSURE_DROP reads %b, expected %b", value[IRQ_CLOSURE_DROP], closure_drop_flagged));
+    if (value[31:8] != 0)
+      fail($sformatf("IRQ_STATUS reads %08h, bits above 7 set", value));
   endtask
 
   // Registers at their reset values, in one burst from ID; STATUS.DROP_LOST and PIXEL_IN_RESET and DROP_PERIOD
@@ -754,7 +776,8 @@ module sdu_tb;
         fail($sformatf("line %0d: whether slot %0d has a crop depends on timing", line.number, decision.slot));
       if ((decision.crop || decision.crop_unknown) && !export_enable) begin
         crop_drops_at_record++;
-        labeler.bank_freed(decision.source, line.end_ns + CROSSING_NS, NEVER);
+        labeler.bank_freed(decision.source, line.end_ns + CROSSING_NS,
+                           bank_free_bound_cycles > 0 ? line.end_ns + bank_free_bound_cycles * period_ns : NEVER);
       end
       if (drop_train_index >= 0) begin
         decision.may_drop = drop_train_index >= drop_train_keep;
@@ -927,6 +950,13 @@ module sdu_tb;
     int found;
     while (observed.size() > 0) begin
       record = observed[0];
+      if (records_unjudged) begin
+        unjudged_records++;
+        if (record.data.size() != HEADER_BYTES)
+          fail($sformatf("record of %0d bytes with export off", record.data.size()));
+        void'(observed.pop_front());
+        continue;
+      end
       if (record.data.size() < HEADER_BYTES) begin
         fail($sformatf("record of %0d bytes", record.data.size()));
         void'(observed.pop_front());
@@ -1051,6 +1081,10 @@ module sdu_tb;
     matched_latency.push_back(latency);
     matched_class.push_back(record.data[0][1:0]);
     matched_depth.push_back(record.data[0][5]);
+    matched_slot.push_back(record.slot());
+    matched_origin.push_back(record.data[11]);
+    matched_sop_ns.push_back(record.sop_ns);
+    matched_end_ns.push_back(decision.closing_end_ns);
   endfunction
 
   //==========================================================================================================
@@ -1196,6 +1230,7 @@ module sdu_tb;
     east_sop_seen = 1'b0;
     window_open = 1'b0;
     take_baseline();
+    closure_drop_flagged = 1'b0;
     sort_enable = 1'b0;
     export_enable = 1'b1;
     drop_delay = minimum_drop_delay();
@@ -1474,6 +1509,28 @@ module sdu_tb;
       $display("FIGURE decision_cycles %0.2f", max_decision_cycles);
   endtask
 
+  // Cycles per line as the chip stamped them: the closure stamps of the earliest and the latest closing line
+  // among the records seen, over the lines between them. Each stamp is the counter when its line crossed. With
+  // no line lost, emission cannot trail the stamps by more than the few lines that the FIFO holds, so over a
+  // stretch of many lines the chip carried them at the stamped rate.
+  function automatic real stamped_line_cycles(output int first_line, output int last_line);
+    int first;
+    int last;
+    first = 0;
+    last = 0;
+    foreach (matched_line[i]) begin
+      if (matched_line[i] < matched_line[first])
+        first = i;
+      if (matched_line[i] > matched_line[last])
+        last = i;
+    end
+    first_line = matched_line.size() > 0 ? matched_line[first] : 0;
+    last_line = matched_line.size() > 0 ? matched_line[last] : 0;
+    if (last_line == first_line)
+      return 0.0;
+    return real'(counter_distance(matched_closure[last], matched_closure[first])) / real'(last_line - first_line);
+  endfunction
+
   //==========================================================================================================
   // Sustained workload: every slot open at one line per 64 cycles, two waves of cells
 
@@ -1487,6 +1544,10 @@ module sdu_tb;
     int start;
     int last;
     int classes[4];
+    int first_line;
+    int last_line;
+    real stamped;
+    real slowest;
     standard_setup(1500, 1'b1, 1000.0);
     load_default_tree(180, 44, 64'd780000000);
     plan = new();
@@ -1527,12 +1588,22 @@ module sdu_tb;
       fail($sformatf("ENDs %0.3f cycles apart on average, not 64", cycles_of(plan_end_span_ns / (plan.size() - 1))));
     if (power_to_ns <= power_from_ns)
       fail("no stretch with every slot open while crops went out");
-    if (late_lines == 0 && moved_lines == 0 && missing_records == 0 && !breaking("line_rate") &&
-        plan_end_span_ns <= (plan.size() - 1) * 64.0 * period_ns + pix_period_ns + EPS &&
+    stamped = stamped_line_cycles(first_line, last_line);
+    slowest = 0.0;
+    foreach (matched_decision_cycles[i])
+      if (matched_decision_cycles[i] > slowest)
+        slowest = matched_decision_cycles[i];
+    note($sformatf("closure stamps of lines %0d and %0d: %0.3f cycles a line; decisions within %0.1f cycles of their END",
+                   first_line, last_line, stamped, slowest));
+    if (slowest > 82.0 + 22.0 * slots)
+      fail($sformatf("a decision %0.1f cycles after its closing line's END, beyond the %0d cycles of SLOTS closures", slowest,
+                     82 + 22 * slots));
+    if (late_lines == 0 && moved_lines == 0 && missing_records == 0 && !breaking("line_rate") && last_line - first_line >= 32 &&
+        plan_end_span_ns <= (plan.size() - 1) * 64.0 * period_ns + pix_period_ns + EPS && slowest <= 82.0 + 22.0 * slots &&
         counter_read[COUNT_LOST_LINES] == 0 && counter_read[COUNT_LINES] == receiver.lines - baseline[COUNT_LINES])
-      $display("FIGURE line_cycles 64");
+      $display("FIGURE line_cycles %0.2f", stamped);
     else
-      fail("the workload lost lines or objects at one line per 64 cycles");
+      fail("the workload lost lines or objects, or its stamps span too few lines, at one line per 64 cycles");
     $display("FIGURE power_from_ns %0.1f", power_from_ns);
     $display("FIGURE power_to_ns %0.1f", power_to_ns);
     print_figure_decision();
@@ -1754,10 +1825,110 @@ module sdu_tb;
     void'(plan.at(67));
     send_and_drain(plan, 64, 60000.0);
 
+    slot_reused_before_export();
+
     check_counters(12'hfff);
     check_irq_status(7'h00, 7'h7f);
     feature_probes();
     print_figure_decision();
+  endtask
+
+  // Crop x origin of an object whose first run spans first to last
+  function automatic int window_origin(int first, int last);
+    int origin;
+    origin = (first + last) / 2 - 16;
+    origin = origin < 0 ? 0 : (origin / 4) * 4;
+    return origin > LINE_PIXELS - CROP_SIDE ? LINE_PIXELS - CROP_SIDE : origin;
+  endfunction
+
+  // One slot closes twice while the record of its first object still waits behind a crop on the east bus.
+  // A crop (first cell) takes the bus for about 4,100 cycles. The second cell finds bank 0 still busy and
+  // opens in slot 1, and export is off by its decision, so its record is a header alone and its bank is free
+  // again at once. The third cell, at another x, then reopens slot 1 and closes too, and both headers leave
+  // only after the crop. Each must carry the crop origin of its own object.
+  task automatic slot_reused_before_export();
+    sdu_plan plan;
+    real base;
+    int first;
+    int wanted[2];
+    int column[2];
+    column = '{20, 44};
+    set_control(1'b1, 1'b0, 1'b1);
+    plan = new();
+    plan.add_column(1, 4, 2, 3, 40);
+    plan.add_column(15, 4, column[0], 3, 41);
+    plan.add_column(23, 4, column[1], 3, 42);
+    void'(plan.at(28));
+    first = matched_line.size();
+    base = $realtime + 50.0;
+    west_plan(plan, base, 64);
+    wait_until_ns(base + (FIRST_SLOT_WORDS - 1) * pix_period_ns + 6.0 * 64.0 * period_ns);
+    set_control(1'b1, 1'b0, 1'b0);
+    bank_free_bound_cycles = 82 + 22 * slots;
+    drain(80000.0);
+    bank_free_bound_cycles = 0;
+    if (matched_line.size() != first + 3) begin
+      fail($sformatf("slot reused before export: %0d records, expected 3", matched_line.size() - first));
+      return;
+    end
+    if (matched_slot[first + 1] != 1 || matched_slot[first + 2] != 1)
+      fail($sformatf("bench: the reused slot case expects slot 1 twice, the records show slots %0d and %0d",
+                     matched_slot[first + 1], matched_slot[first + 2]));
+    if (matched_sop_ns[first + 1] < matched_end_ns[first + 2])
+      fail("bench: the first header of the reused slot left before the second object closed");
+    for (int i = 0; i < 2; i++) begin
+      wanted[i] = window_origin(column[i], column[i] + 2);
+      if (matched_origin[first + 1 + i] != wanted[i])
+        fail($sformatf("slot reused before export: the record of object %0d (x %0d) carries crop origin %0d, its own is %0d",
+                       i + 1, column[i], matched_origin[first + 1 + i], wanted[i]));
+    end
+    note($sformatf("slot reused before export: origins %0d and %0d, expected %0d and %0d", matched_origin[first + 1],
+                   matched_origin[first + 2], wanted[0], wanted[1]));
+    slots_reused_before_decision();
+  endtask
+
+  // SLOTS single-pixel cells close on one line at the fastest line rate, and SLOTS more at other x open on the
+  // next line but one and close in turn. The last decisions of the first group come after the slots have
+  // taken their new objects, and each record must still carry the origin of its own object. Every walk reads
+  // eight nodes, so that the last decision of a line end comes 22 SLOTS + 4 cycles after it, later than the
+  // next closures two line ends on. The first group sends crops, so that every bank stays busy and the second
+  // group takes its slots in order, without banks.
+  task automatic slots_reused_before_decision();
+    sdu_plan plan;
+    logic [47:0] nodes[$];
+    int first;
+    int group;
+    int column[2][$];
+    int wanted;
+    for (int n = 0; n < 7; n++)
+      nodes.push_back(split(21, 1000, n + 1, n + 1));
+    nodes.push_back(leaf(1));
+    load_tree(nodes);
+    for (int i = 0; i < slots; i++) begin
+      column[0].push_back(1 + 8 * i);
+      column[1].push_back(3 + 10 * i);
+    end
+    plan = new();
+    for (int g = 0; g < 2; g++)
+      foreach (column[g][i])
+        plan.add_run(1 + 2 * g, column[g][i], 1, 0, 43 + g);
+    void'(plan.at(4));
+    first = matched_line.size();
+    set_control(1'b1, 1'b0, 1'b1);
+    send_and_drain(plan, 64, 250000.0);
+    set_control(1'b1, 1'b0, 1'b0);
+    if (matched_line.size() != first + 2 * slots) begin
+      fail($sformatf("slots reused before their decisions: %0d records, expected %0d", matched_line.size() - first,
+                     2 * slots));
+      return;
+    end
+    for (int i = first; i < matched_line.size(); i++) begin
+      group = matched_line[i] == matched_line[first] ? 0 : 1;
+      wanted = window_origin(column[group][matched_slot[i]], column[group][matched_slot[i]]);
+      if (matched_origin[i] != wanted)
+        fail($sformatf("slots reused before their decisions: the record of slot %0d, group %0d carries crop origin %0d, its own is %0d",
+                       matched_slot[i], group + 1, matched_origin[i], wanted));
+    end
   endtask
 
   //==========================================================================================================
@@ -2057,7 +2228,33 @@ module sdu_tb;
         counter_read[COUNT_LOST_LINES] + counter_read[COUNT_LINES] != receiver.lines - baseline[COUNT_LINES])
       fail($sformatf("a full FIFO: %0d lines taken and %0d lost of %0d", counter_read[COUNT_LINES],
                      counter_read[COUNT_LOST_LINES], receiver.lines - baseline[COUNT_LINES]));
+
+    fifo_release_burst();
+    send_and_drain(small_cell(30, 11), 64, 30000.0);
+    check_counters(12'hfff);
     print_figure_decision();
+  endtask
+
+  // Words leave the FIFO only as the emitter passes them, and an END only with column 63 of its line, which
+  // waits for the next line's labeling. After an empty line and an idle bus the FIFO holds that END alone.
+  // 140 END words sent back to back take 191 cycles. Emission frees the held END about 19 cycles after the
+  // first of them and one END every 64 cycles after, so 127 + 3 lines are taken and the last 10 are lost.
+  task automatic fifo_release_burst();
+    logic [31:0] words[$];
+    clear_counters();
+    pixel_words_dropped = 1'b1;
+    for (int n = 0; n < 140; n++)
+      west_line('{16'h0000}, $realtime);
+    wait_west_idle();
+    pixel_words_dropped = 1'b0;
+    wait_until_ns($realtime + 140.0 * 64.0 * period_ns);
+    spi_read(ADDRESS_COUNTERS, COUNTERS, words);
+    if (words[COUNT_LOST_LINES] != 10 || words[COUNT_LINES] != 130 || breaking("fifo_release_burst"))
+      fail($sformatf("140 END words back to back after an idle bus: %0d lines taken and %0d lost, expected 130 and 10",
+                     words[COUNT_LINES], words[COUNT_LOST_LINES]));
+    note($sformatf("140 END words back to back: %0d lines taken, %0d lost", words[COUNT_LINES], words[COUNT_LOST_LINES]));
+    spi_write1(ADDRESS_IRQ_STATUS, 32'h04);
+    clear_counters();
   endtask
 
   // One-pixel lines at x = 0 sent back to back, far faster than the line rate, so that emission trails and
@@ -2312,14 +2509,14 @@ module sdu_tb;
     expect_register(ADDRESS_DROP_PERIOD, DROP_PERIOD_START, 32'hffffffff, "DROP_PERIOD before two drop_phase edges");
     expect_register(ADDRESS_STATUS, 32'h00, 32'h7f, "STATUS after reset");
     expect_register(ADDRESS_IRQ_STATUS, 32'h00, 32'hffffffff, "IRQ_STATUS after reset");
-    spi_read(ADDRESS_COUNTERS, 12, burst);
+    spi_read(ADDRESS_COUNTERS, COUNTERS, burst);
     foreach (burst[i])
       if (burst[i] !== 0)
         fail($sformatf("counter %0d reads %0d after reset", i, burst[i]));
 
     // read-write registers
-    spi_write1(ADDRESS_IRQ_ENABLE, 32'hffffff55);
-    expect_register(ADDRESS_IRQ_ENABLE, 32'h55, 32'hffffffff, "IRQ_ENABLE");
+    spi_write1(ADDRESS_IRQ_ENABLE, 32'hffffffd5);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'hd5, 32'hffffffff, "IRQ_ENABLE");
     spi_write1(ADDRESS_DROP_DELAY, 5);
     expect_register(ADDRESS_DROP_DELAY, minimum_drop_delay(), 32'hffffffff, "DROP_DELAY below its minimum");
     spi_write1(ADDRESS_DROP_DELAY, 1000);
@@ -2338,7 +2535,7 @@ module sdu_tb;
     spi_write1(ADDRESS_DROP_PERIOD, 32'h5);
     expect_register(ADDRESS_ID, 32'h53440100 + slots, 32'hffffffff, "ID after a write");
     expect_register(ADDRESS_DROP_PERIOD, DROP_PERIOD_START, 32'hffffffff, "DROP_PERIOD after a write");
-    unmapped = '{16'h000a, 16'h000f, 16'h001c, 16'h0fff, 16'h1200, 16'h8000, 16'hffff};
+    unmapped = '{16'h000a, 16'h000f, 16'h001d, 16'h0fff, 16'h1200, 16'h8000, 16'hffff};
     foreach (unmapped[i]) begin
       spi_write1(unmapped[i], 32'hffffffff);
       expect_register(unmapped[i], 0, 32'hffffffff, $sformatf("unmapped address %04h", unmapped[i]));
@@ -2346,13 +2543,13 @@ module sdu_tb;
 
     // burst read across the map
     spi_read(ADDRESS_ID, 10, burst);
-    if (burst[0] !== 32'h53440100 + slots || burst[4] !== 32'h55 || burst[5] !== 32'hffffff || burst[6] !== 5)
+    if (burst[0] !== 32'h53440100 + slots || burst[4] !== 32'hd5 || burst[5] !== 32'hffffff || burst[6] !== 5)
       fail($sformatf("burst read: %08h %08h %08h %08h", burst[0], burst[4], burst[5], burst[6]));
 
     // a word cut short by spi_csn is not written
     words = {32'h22};
     spi_frame(8'h00, ADDRESS_IRQ_ENABLE, words, 0, readback, 32 + 31);
-    expect_register(ADDRESS_IRQ_ENABLE, 32'h55, 32'hffffffff, "IRQ_ENABLE after a cut write");
+    expect_register(ADDRESS_IRQ_ENABLE, 32'hd5, 32'hffffffff, "IRQ_ENABLE after a cut write");
 
     // tree load and read-back in bursts
     for (int n = 0; n < 16; n++) begin
@@ -2488,13 +2685,91 @@ module sdu_tb;
 
     // the chip works after BIST
     set_control(1'b1, 1'b0, 1'b0);
-    spi_write1(ADDRESS_IRQ_STATUS, 32'h7f);
+    spi_write1(ADDRESS_IRQ_STATUS, 32'hff);
     load_leaf_tree(2);
     sacrificial_line();
     start_drop_phase(1000.0, $realtime + 50.0);
     set_delay(400);
     send_and_drain(small_cell(20, 1), 64, 30000.0);
+
+    closure_queue_fill();
     print_figure_decision();
+  endtask
+
+  // The one way to fill the closure queue at SLOTS = 6: PIXEL_RESET cleared while BIST runs, so that lines reach
+  // the labeler while no walk can start. Three lines of SLOTS single-line cells, each followed by an empty line,
+  // give 3 SLOTS closures. The engine keeps two (a record buffer and a formed feature set) and the queue SLOTS,
+  // and the rest are dropped and counted. The kept ones are decided after BIST from overwritten records, so
+  // only their count and length are judged. The first group holds every bank until its records, so the later
+  // groups open without one, and with export off the first group's records are headers alone: every object
+  // counts one crop drop.
+  task automatic closure_queue_fill();
+    bit [15:0] words[$];
+    logic [31:0] value;
+    logic [31:0] count[$];
+    int polls;
+    int kept;
+    int dropped;
+    set_control(1'b0, 1'b0, 1'b0);
+    spi_write1(ADDRESS_IRQ_STATUS, 32'hff);
+    spi_write1(ADDRESS_IRQ_ENABLE, 32'hff);
+    drain(20000.0);
+    clear_counters();
+    kept = slots + 2;
+    dropped = 2 * slots - 2;
+    records_unjudged = 1'b1;
+    unjudged_records = 0;
+    pixel_words_dropped = 1'b1;
+    spi_write1(ADDRESS_CONTROL, control_word(1'b0, 1'b1, 1'b0, 1'b1));
+    spi_write1(ADDRESS_CONTROL, control_word(1'b0, 1'b0, 1'b0, 1'b0));
+    expect_register(ADDRESS_STATUS, 32'h01, 32'h21, "BIST running with the pixel path out of reset");
+    west_line('{16'h0000}, $realtime);
+    for (int k = 0; k < 3; k++) begin
+      words.delete();
+      for (int i = 0; i < slots; i++) begin
+        words.push_back(header_word(1 + 10 * i, 1));
+        words.push_back(pixel_word(1 + 10 * i, 0, k));
+      end
+      words.push_back(16'h0000);
+      west_line(words, $realtime + (2 * k + 1) * 64.0 * period_ns);
+      west_line('{16'h0000}, $realtime + (2 * k + 2) * 64.0 * period_ns);
+    end
+    wait_west_idle();
+    polls = 0;
+    do begin
+      spi_read1(ADDRESS_STATUS, value);
+      polls++;
+    end while (value[0] && polls < 400);
+    if (value[0])
+      fail("BIST did not end");
+    wait_cycles(3000);
+    spi_read(ADDRESS_COUNTERS, COUNTERS, count);
+    note($sformatf("closure queue filled during BIST: %0d records, %0d decisions, %0d closures dropped, %0d crop drops, %0d lines",
+                   unjudged_records, count[COUNT_DECISIONS], count[COUNT_CLOSURE_DROPS], count[COUNT_CROP_DROPS],
+                   count[COUNT_LINES]));
+    if (unjudged_records != kept || count[COUNT_DECISIONS] != kept || count[COUNT_CLOSURE_DROPS] != dropped ||
+        breaking("closure_drops"))
+      fail($sformatf("closure queue filled during BIST: %0d records and %0d decisions, %0d closures dropped, expected %0d, %0d and %0d",
+                     unjudged_records, count[COUNT_DECISIONS], count[COUNT_CLOSURE_DROPS], kept, kept, dropped));
+    if (count[COUNT_LINES] != 6 || count[COUNT_LOST_LINES] != 0 || count[COUNT_CROP_DROPS] != 3 * slots ||
+        count[COUNT_RECORD_DROPS] != 0 || count[COUNT_IGNORED_OBJECTS] != 0 || count[COUNT_RELEASED_SLOTS] != 0)
+      fail($sformatf("closure queue filled during BIST: lines %0d, lost %0d, crop drops %0d, record drops %0d, ignored %0d, released %0d, expected 6, 0, %0d, 0, 0, 0",
+                     count[COUNT_LINES], count[COUNT_LOST_LINES], count[COUNT_CROP_DROPS], count[COUNT_RECORD_DROPS],
+                     count[COUNT_IGNORED_OBJECTS], count[COUNT_RELEASED_SLOTS], 3 * slots));
+    closure_drops += dropped;
+    closure_drop_flagged = 1'b1;
+    check_irq_status(7'h00, 7'h00);
+    spi_write1(ADDRESS_IRQ_STATUS, 32'h7f);
+    if (irq !== 1'b1)
+      fail("irq low with CLOSURE_DROP set and enabled");
+    spi_write1(ADDRESS_IRQ_STATUS, 32'h80);
+    closure_drop_flagged = 1'b0;
+    check_irq_status(7'h00, 7'h7f);
+    if (irq !== 1'b0)
+      fail("irq high after CLOSURE_DROP was cleared");
+    records_unjudged = 1'b0;
+    pixel_words_dropped = 1'b0;
+    clear_counters();
   endtask
 
   //==========================================================================================================
@@ -2593,6 +2868,20 @@ module sdu_tb;
     end
   endtask
 
+  // At SLOTS = 6 the closure queue cannot fill in operation, so no closure may have been dropped beyond the one
+  // case that fills it on purpose
+  task automatic expect_no_closure_drops();
+    logic [31:0] value;
+    spi_read1(ADDRESS_COUNTERS + COUNT_CLOSURE_DROPS, value);
+    if (value != 32'(closure_drops - baseline[COUNT_CLOSURE_DROPS]) || breaking("closure_queue"))
+      fail($sformatf("CLOSURE_DROPS reads %0d at the end of the run, expected %0d", value,
+                     closure_drops - baseline[COUNT_CLOSURE_DROPS]));
+    spi_read1(ADDRESS_IRQ_STATUS, value);
+    if (value[IRQ_CLOSURE_DROP] != closure_drop_flagged)
+      fail($sformatf("IRQ_STATUS.CLOSURE_DROP reads %b at the end of the run, expected %b", value[IRQ_CLOSURE_DROP],
+                     closure_drop_flagged));
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2669,6 +2958,8 @@ module sdu_tb;
     $display("NOTE [%0s] clk period %0.4f ns, pix_clk period %0.3f ns", test_name, period_ns, pix_period_ns);
     power_up();
     run_test();
+    if (rst_n && !core_in_reset)
+      expect_no_closure_drops();
     if (max_pulse_error > 0.0 || pulses_checked > 0)
       $display("FIGURE pulse_error_cycles %0.3f", max_pulse_error);
     $display("NOTE [%0s] %0d errors, %0d pulses checked, %0d uncontended records", test_name, errors, pulses_checked,
