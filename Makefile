@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/gds.mk
 -include flow/handoff.mk
+-include flow/handoff_eco.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
 
@@ -54,9 +55,12 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/so_early
 
 # Full sign-off from a clean build, then the project's own checks
+# SIGNOFF_FLAGS=--record has the run write its figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	exit $$failed
 
