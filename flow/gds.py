@@ -375,17 +375,14 @@ def place(fill_index, share):
                 region = free
                 if piece["opening"]:
                     region = free.sized(-piece["opening"]).sized(piece["opening"]) & free
-                # Later passes shift the grid by a share of its step. Every origin stays on the
-                # kit's 5 nm drawing grid, which a placement free of any origin does not keep.
                 passes = 1 if piece["placement"] == "grid" else piece["placement"]
-                for index in range(passes):
+                for _ in range(passes):
                     if region.is_empty():
                         break
                     left = db.Region()
-                    shift = db.Vector(on_grid(piece["row"].x * index // passes),
-                                      on_grid(piece["column"].y * index // passes))
                     placer.fill_region(region, piece["cell"], piece["box"], piece["row"], piece["column"],
-                                       origin + shift, left, db.Vector(gap, gap), None)
+                                       origin if piece["placement"] == "grid" else None,
+                                       left, db.Vector(gap, gap), None)
                     region = left
 
                 # A region made from a shape iterator reads the layout lazily, so the
@@ -393,6 +390,14 @@ def place(fill_index, share):
                 placed = db.Region()
                 placed.insert(placer.begin_shapes_rec(outline_layer))
                 placer.clear_insts()
+
+                # A piece placed without a fixed origin may lie off the kit's 5 nm drawing grid.
+                # Each is moved down and left onto it, and kept only if it is still in free space.
+                snapped = db.Region()
+                for polygon in placed.each():
+                    box = polygon.bbox()
+                    snapped.insert(box.moved(on_grid(box.left) - box.left, on_grid(box.bottom) - box.bottom))
+                placed = snapped.inside(free)
                 if not placed.is_empty():
                     placed_here += placed
                     free -= placed.sized(gap)
