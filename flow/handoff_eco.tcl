@@ -23,8 +23,8 @@ proc eco_error {text} {
 }
 
 # Registers of the fire stage
-# Both are scan flops, and fire_mask[3] feeds the scan data pin of fire_doublet's flop. That
-# link is the scan chain and stays on the register, so that shifting is unchanged.
+# Both are scan flops, and fire_mask[3] also feeds the scan data pin of the next flop in its
+# chain. That link stays on the register, so that shifting is unchanged.
 set mask_net [$block findNet {u_core.u_scheduler.fire_mask[3]}]
 set doublet_net [$block findNet u_core.u_scheduler.fire_doublet]
 foreach net [list $mask_net $doublet_net] name {fire_mask[3] fire_doublet} {
@@ -65,13 +65,40 @@ foreach iterm $moved_loads {
 }
 
 # The spare group
-# The fire stage was placed beside the scheduler's queue, about 1,450 um west of the waste
-# output register and on the main clock tree, while sort_out[3] hangs on the short branch from
-# the clock pad. With the OR in the group beside the waste output, the path from fire_doublet
-# to sort_out[3] missed setup by 1.3 ns at the slow corner, so we use the group beside the fire
-# stage, whose AO21 lies within 200 um of every pin that it joins.
-set spare_group spare_23
+# The fire stage stands beside the scheduler's queue, far west of the waste output register and
+# on the main clock tree, while sort_out[3] hangs on the short branch from the clock pad. With
+# the OR in the group beside the waste output, the path from fire_doublet to sort_out[3] missed
+# setup by 1.3 ns at the slow corner on an earlier layout. We take the group whose AO21 lies
+# nearest to the farthest of the pins that it joins, of those whose AO21 is still free, and it
+# must lie within 200 um of each.
+set joined_pins [concat [$mask_net getFirstOutput] [$doublet_net getFirstOutput] $moved_loads]
 set spare_reach 200.0
+set spare_group ""
+set spare_distance 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[0-9a-z]+)_ao21$} [$inst getName] -> group] ||
+      [[$inst findITerm X] getNet] ne "NULL"} {
+    continue
+  }
+  lassign [location $inst] x y
+  set farthest 0.0
+  foreach iterm $joined_pins {
+    lassign [location [$iterm getInst]] pin_x pin_y
+    set farthest [expr {max($farthest, (abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu))}]
+  }
+  if {$spare_group eq "" || $farthest < $spare_distance} {
+    set spare_group $group
+    set spare_distance $farthest
+  }
+}
+if {$spare_group eq ""} {
+  eco_error "no spare group in the design"
+}
+if {$spare_distance > $spare_reach} {
+  eco_error [format "the nearest spare group, %s, lies %.0f um from a pin that it joins, more than %.0f um" \
+    $spare_group $spare_distance $spare_reach]
+}
+puts [format "spare group: %s, %.0f um from the farthest pin that it joins" $spare_group $spare_distance]
 foreach {cell master pins} $spare_cells {
   set inst [$block findInst ${spare_group}_$cell]
   if {$inst eq "NULL"} {
@@ -104,14 +131,6 @@ foreach {cell master pins} $spare_cells {
 set or_gate [$block findInst ${spare_group}_ao21]
 set or_tie [[$or_gate findITerm A1] getNet]
 lassign [location $or_gate] or_x or_y
-foreach iterm [concat [$mask_net getFirstOutput] [$doublet_net getFirstOutput] $moved_loads] {
-  lassign [location [$iterm getInst]] x y
-  set distance [expr {(abs($x - $or_x) + abs($y - $or_y)) / double($dbu)}]
-  if {$distance > $spare_reach} {
-    eco_error [format "%s lies %.0f um from %s, more than %.0f um" \
-      [[$iterm getInst] getName] $distance [$or_gate getName] $spare_reach]
-  }
-}
 puts "spare OR: [$or_gate getName] at [format {(%.2f, %.2f)} [expr {$or_x / double($dbu)}] \
   [expr {$or_y / double($dbu)}]]"
 
@@ -189,11 +208,68 @@ set changed_nets [list [$mask_net getName] [$doublet_net getName] [$waste_net ge
 
 # Routing of the changed nets
 # The incremental global route takes the wires off the nets whose pins changed, and the
-# detailed route wires them again and keeps every other wire.
+# detailed route wires them again. The router also moves the wires of other nets to make way,
+# whatever their wire type or dont_touch, so every other signal net with wire near the change
+# is made special for the route, and the router then takes its wire as fixed.
 global_route -end_incremental
+set hold_margin [expr {20 * $dbu}]
+set window {}
+foreach net [list $mask_net $doublet_net $waste_net $or_tie] {
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set hold_x0 [expr {[tcl::mathfunc::min {*}[lmap box $window {lindex $box 0}]] - $hold_margin}]
+set hold_y0 [expr {[tcl::mathfunc::min {*}[lmap box $window {lindex $box 1}]] - $hold_margin}]
+set hold_x1 [expr {[tcl::mathfunc::max {*}[lmap box $window {lindex $box 2}]] + $hold_margin}]
+set hold_y1 [expr {[tcl::mathfunc::max {*}[lmap box $window {lindex $box 3}]] + $hold_margin}]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $changed_nets} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set box [$wire getBBox]
+  if {[$box xMax] < $hold_x0 || [$box xMin] > $hold_x1 || [$box yMax] < $hold_y0 || [$box yMin] > $hold_y1} {
+    continue
+  }
+  $net setSpecial
+  lappend held_nets $net
+}
+puts [format "nets held: %d with wire in (%.2f, %.2f) to (%.2f, %.2f)" [llength $held_nets] \
+  [expr {$hold_x0 / double($dbu)}] [expr {$hold_y0 / double($dbu)}] \
+  [expr {$hold_x1 / double($dbu)}] [expr {$hold_y1 / double($dbu)}]]
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
+foreach net $held_nets {
+  $net clearSpecial
+}
 if {[info exists ::env(ROUTE_CHECK_TCL)]} {
   source $::env(ROUTE_CHECK_TCL)
+}
+
+# Design rules around the change, with the held wires as ordinary wires again
+set check_box [list $hold_x0 $hold_y0 $hold_x1 $hold_y1]
+foreach net [list $mask_net $doublet_net $waste_net $or_tie] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    eco_error "net [$net getName] has no wire after routing"
+  }
+  set box [$wire getBBox]
+  lassign $check_box x0 y0 x1 y1
+  set check_box [list [expr {min($x0, [$box xMin] - $hold_margin)}] [expr {min($y0, [$box yMin] - $hold_margin)}] \
+    [expr {max($x1, [$box xMax] + $hold_margin)}] [expr {max($y1, [$box yMax] + $hold_margin)}]]
+}
+drt::check_drc -output_file $eco_dir/check_drc.rpt -box $check_box
+set channel [open $eco_dir/check_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "design rule violations around the change: $violations"
+if {$violations > 0} {
+  eco_error "$violations design rule violations around the change (check_drc.rpt)"
 }
 check_antennas
 
