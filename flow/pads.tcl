@@ -128,6 +128,45 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] $pad_cells
 
+# Supply ports on the whole bond pad
+# The bond pads' pins are only their contact strips in the layout steps' view, so each supply port's
+# pin is drawn again over its whole bond pad on TopMetal2, where sign-off's drop analysis feeds it.
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+set supply_pins 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set strips {}
+    foreach box [$bpin getBoxes] {
+      lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    foreach strip $strips {
+      set bond_pad NULL
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+          set box [$inst getBBox]
+          lassign $strip x0 y0 x1 y1
+          if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+            set bond_pad $inst
+          }
+        }
+      }
+      if {$bond_pad eq "NULL"} {
+        error "no bond pad under a pin of supply port [$bterm getName]"
+      }
+      set box [$bond_pad getBBox]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $top_metal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $pin setPlacementStatus FIRM
+      incr supply_pins
+    }
+  }
+}
+puts "supply port pins on their bond pads: $supply_pins"
+
 # Signal ports on the bond pads' Metal5
 # Signals stay at or below Metal5, so each signal port's pin is drawn on Metal5 over the strip of
 # its bond pad's pin, where the bond pad meets the pad. Supply ports stay on TopMetal2.
