@@ -446,46 +446,22 @@ The design is not signed off. These items are open, each with its figure and the
    * - Item
      - Figure
      - Run
-   * - DRC
-     - 289 markers, all in the fill: Metal2 under its 35% global and 25% window densities, and fill pieces
-       of neighbouring tiles closer than 0.42 um. The fill has since been changed (commit 7c2978b), and the
-       kit's deck in density-only mode then found no marker (Metal2 43.1%). No sign-off DRC run has judged
-       the new GDS yet.
-     - whole sign-off run on the layout of commit 751a553
-   * - Hold in ``shift``
-     - -0.005 ns at two pixel inputs (``pix_data[13]``, ``pix_data[14]``) at the fast corner, after -0.043 ns
-       at ten in the whole run. The setup miss of -0.007 ns at the tree SRAM's address in that run is
-       closed.
-     - sign-off slack check after the timing ECO (commit 1939abd)
-   * - Whole run after the timing ECO
-     - the layout after the timing ECO has not been through a whole run, DRC and LVS included
+   * - Static drop analysis
+     - the clean run's drop analysis could not start, because the supply ports had become 3 um strips;
+       with the supply ports over their whole bond pads again (commit 2a024c6) it passes at 0.545% of drop
+       at the run's power. Every other check of the clean run passed, DRC and LVS included.
+     - clean ``make signoff`` of commit 975a31c; ``--only`` run on commit 2a024c6
+   * - Whole run of the current layout
+     - the layout of commit 2a024c6 has not had a whole run; the views of this document are built from it
      - none yet
-   * - Recorded figures
-     - the figures on record were written by a run of some checks only. The next whole run records all.
-     - sign-off runs with ``--only``
    * - Equivalence
-     - 567 of 43,859 compare points are left to random simulation
-     - sign-off rtl check
-   * - Router's timing of the sort outputs
-     - the router's extraction counts each bond pad's six stacked plates at 1.62 pF, so its timing of the
-       sort outputs misses by 0.48 ns where sign-off, at 0.24 pF on the clock port, meets. The layout
-       steps repair by the router's figures.
-     - the layout steps' reports and the whole sign-off run
+     - 470 of 44,156 compare points rest on random simulation
+     - sign-off rtl check of the clean run
    * - Mutant survivors
-     - cycle counter bit 23 (8.4 M cycles), a clock gate's test enable, a crop bank's BIST clock and the
-       tree SRAM's read enable during writes
+     - cycle counter bit 23 (2^23 cycles), a clock gate's test enable, a crop bank's BIST clock and the
+       tree SRAM's read enable during writes, each out of reach of the bench for the reason the README gives
      - sign-off mutants check
-   * - Lines scheduled by their starts
-     - lines whose starts are 64 cycles apart but whose ENDs come closer are faster than the line rate. The
-       decision latency is then not held within 120 cycles (89 and 138 cycles measured).
-     - latency run of the testbench
-   * - Receiver stamps
-     - the receiver stamps at most four waiting lines, so lines sent far faster than the line rate get late
-       stamps
-     - not measured
-   * - Size
-     - 74,029 synthesized cells, 2.3 times the planned count
-     - synthesis at SLOTS = 6
    * - Hand-off ECO
-     - the ECO layout has not yet been through sign-off
-     - none yet
+     - the stage, its XOR check and its configuration are in place (4 nets rerouted, layers below Metal1
+       identical); no whole sign-off run of ``signoff/sdu_chip_eco.toml`` yet
+     - ``make handoff-eco``, ``make check-xor``

@@ -133,4 +133,15 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - 55.9%, decap 11.2%
      - 74,135
 
+   * - signoff_third
+     - 975a31c, clean make signoff with --record
+     - GDS, whole sign-off, own scripts
+     - met in every mode and corner
+     - 0.00
+     - +0.124
+     - 0 router violations
+     - DRC clean, LVS clean; ir could not start (supply port strips), passes on 2a024c6
+     - 55.9%, cell area 1.66 mm2
+     - 74,135
+
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
