@@ -62,6 +62,23 @@ signoff: gds
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	$(MAKE) --no-print-directory signoff-eco || failed=1; \
+	exit $$failed
+
+# Sign-off of the hand-off ECO and its own checks, on the frozen design's final layout
+# Its supply check reads the ECO run's drop files, and the hand-off views go to build/handoff/eco.
+SIGNOFF_ECO_CONFIG := signoff/sdu_chip_eco.toml
+SIGNOFF_ECO_DIR := build/signoff/sdu_chip_eco
+SIGNOFF_ECO_CHECKS ?= check-xor check-xor-case scan-shift check-supply handoff
+SIGNOFF_ECO_VARS = SIGNOFF_DIR=$(SIGNOFF_ECO_DIR) SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/scan_eco \
+  HANDOFF_LAYOUT_DIR=$(ECO_DIR) HANDOFF_NAME=eco CHECK_DEF=$(ECO_DIR)/final.def
+
+signoff-eco: handoff-eco
+	@failed=0; \
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(SIGNOFF_ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_ECO_VARS) || failed=1; \
+	done; \
 	exit $$failed
 
 # Continuous integration
@@ -95,4 +112,4 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK_TARGET)
 
-.PHONY: synth floorplan place cts route gds early early-synth signoff ci $(CI_STEPS)
+.PHONY: synth floorplan place cts route gds early early-synth signoff signoff-eco ci $(CI_STEPS)
