@@ -681,8 +681,9 @@ The walk takes two cycles a level. One cycle reads the SRAM into the node regist
 feature, compares it with the threshold as signed integers, and muxes the child address straight into
 A_ADDR. This is the one SRAM input not driven from a register, and it gets hold buffers. Eight node reads
 (levels 0 to 7) take 16 cycles. If the eighth node read is not a leaf, the class is waste, the record's depth
-flag is set and one forced leaf is counted, so a bad tree cannot hang the engine. Class k drives
-``sort_out[k]``, and class 3 is waste.
+flag is set and one forced leaf is counted, so a bad tree cannot hang the engine. An oversize object's walk
+ends at its root read, whatever the tree holds, and its class is waste with no forced leaf counted. Class k
+drives ``sort_out[k]``, and class 3 is waste.
 
 The tree is loaded and read back over SPI through the functional port while the engine is idle between
 walks. A pending access delays the next walk start by a few cycles.

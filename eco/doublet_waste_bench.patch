@@ -30,7 +30,7 @@ Apply with patch -p1 at the repository root, to a copy of the frozen tree.
    endtask
 --- a/tb/sdu_tb.sv
 +++ b/tb/sdu_tb.sv
-@@ -180,6 +180,7 @@
+@@ -188,6 +188,7 @@
    bit pulse_level[4];
    bit pulse_long_reported[4];
    real early_rise[4][$];
@@ -38,7 +38,7 @@ Apply with patch -p1 at the repository root, to a copy of the frozen tree.
    real max_pulse_error = 0.0;
    int pulses_checked = 0;
    int fired_mask[$];
-@@ -790,6 +791,7 @@
+@@ -806,6 +807,7 @@
          end
        end
      end
@@ -46,7 +46,7 @@ Apply with patch -p1 at the repository root, to a copy of the frozen tree.
      if (mask != 0) begin
        for (int k = 0; k < 4; k++)
          if (mask[k])
-@@ -968,6 +970,7 @@
+@@ -991,6 +993,7 @@
      real programmed;
      int known;
      int result;
@@ -54,7 +54,7 @@ Apply with patch -p1 at the repository root, to a copy of the frozen tree.
      int length;
      int latency;
      int crop_errors;
-@@ -1012,8 +1015,11 @@
+@@ -1035,8 +1038,11 @@
        if (scheduler.ambiguities != known)
          fail($sformatf("stimulus depends on timing: %0s", scheduler.ambiguity));
        if (result == 0) begin
@@ -68,7 +68,7 @@ Apply with patch -p1 at the repository root, to a copy of the frozen tree.
          fired_doublet.push_back(decision.doublet);
          fired_ns.push_back(programmed);
          fired_line.push_back(decision.closing_line);
-@@ -1098,6 +1104,7 @@
+@@ -1121,6 +1127,7 @@
        void'(fire_regular[k].pop_front());
      end
      if (value && !pulse_level[k]) begin
@@ -76,7 +76,7 @@ Apply with patch -p1 at the repository root, to a copy of the frozen tree.
        if (fire_low[k].size() > 0 && edge_ns > fire_low[k][0] + EPS && edge_ns <= fire_high[k][0] + EPS) begin
          if (fire_regular[k][0])
            note_pulse_error(fire_programmed[k][0], edge_ns);
-@@ -1712,6 +1719,8 @@
+@@ -1737,6 +1744,8 @@
      int extra;
      int tracked;
      int line_number;
@@ -85,7 +85,7 @@ Apply with patch -p1 at the repository root, to a copy of the frozen tree.
      standard_setup(600, 1'b0, 800.0);
      nodes.push_back(split(20, 40, 1, 2));
      nodes.push_back(leaf(0));
-@@ -1802,6 +1811,38 @@
+@@ -1825,6 +1834,38 @@
  
      slot_reused_before_export();
  

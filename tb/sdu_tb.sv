@@ -1819,11 +1819,9 @@ module sdu_tb;
     void'(plan.at(14));
     send_and_drain(plan, 64, 40000.0);
 
-    // an object of 67 lines goes to waste
-    plan = new();
-    plan.add_column(0, 67, 30, 2, 20);
-    void'(plan.at(67));
-    send_and_drain(plan, 64, 60000.0);
+    // oversize object, then the first tree again
+    oversize_object();
+    load_tree(nodes);
 
     slot_reused_before_export();
 
@@ -1831,6 +1829,40 @@ module sdu_tb;
     check_irq_status(7'h00, 7'h7f);
     feature_probes();
     print_figure_decision();
+  endtask
+
+  // An object of 67 lines goes to waste. Its decision is forced at closure and waits for no walk, so it must come no
+  // later than that of a small cell that reads two nodes, although the tree sends tall objects down eight reads. One
+  // cycle of slack covers the sampling of the two closing lines.
+  task automatic oversize_object();
+    sdu_plan plan;
+    logic [47:0] nodes[$];
+    int first;
+    int small_latency;
+    int oversize_latency;
+    nodes.push_back(split(21, 8, 1, 2));
+    nodes.push_back(leaf(1));
+    for (int n = 2; n < 8; n++)
+      nodes.push_back(split(21, 8, n + 1, n + 1));
+    nodes.push_back(leaf(2));
+    load_tree(nodes);
+    plan = new();
+    plan.add_column(0, 67, 30, 2, 20);
+    plan.add_column(2, 3, 10, 3, 21);
+    void'(plan.at(67));
+    first = matched_line.size();
+    send_and_drain(plan, 64, 60000.0);
+    if (matched_line.size() != first + 2) begin
+      fail($sformatf("oversize object beside a small cell: %0d records, expected 2", matched_line.size() - first));
+      return;
+    end
+    small_latency = matched_latency[first];
+    oversize_latency = matched_latency[first + 1];
+    note($sformatf("closure to decision: small cell %0d cycles, oversize object %0d cycles", small_latency,
+                   oversize_latency));
+    if (oversize_latency > small_latency + 1)
+      fail($sformatf("oversize decision %0d cycles after its closure, later than a two-read walk (%0d cycles)",
+                     oversize_latency, small_latency));
   endtask
 
   // Crop x origin of an object whose first run spans first to last
@@ -2043,10 +2075,48 @@ module sdu_tb;
     note($sformatf("%0d records dropped", record_drops_seen));
     if (record_drops_seen == 0)
       fail("no record was dropped behind a full queue");
+    record_queue_places();
 
     check_counters(12'hfff);
     check_irq_status({1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0}, 7'h7f);
     print_figure_decision();
+  endtask
+
+  // The record queue full at each of its 16 places. A crop holds the bus while 15 headers queue behind it, so the
+  // queue holds 16 records, and one header more after the crop moves the next round one place on. Every record must
+  // still leave whole and in order. Export is off for the headers, so each one frees its bank as it is decided,
+  // within 120 cycles of its closing line, and the next one reopens slot 1.
+  task automatic record_queue_places();
+    sdu_plan plan;
+    real base;
+    real last_decision_ns;
+    int first;
+    bank_free_bound_cycles = 120;
+    for (int round = 0; round < 16; round++) begin
+      set_control(1'b1, 1'b0, 1'b1);
+      plan = new();
+      plan.add_run(0, 40, 3, 0, 80 + round);
+      for (int i = 0; i < 15; i++)
+        plan.add_run(11 + 3 * i, 10, 2, 0, 100 + i);
+      plan.add_run(70, 10, 2, 0, 120);
+      void'(plan.at(71));
+      first = matched_line.size();
+      base = $realtime + 50.0;
+      west_plan(plan, base, 64);
+      wait_until_ns(base + (FIRST_SLOT_WORDS - 1) * pix_period_ns + 4.0 * 64.0 * period_ns);
+      set_control(1'b1, 1'b0, 1'b0);
+      drain(80000.0);
+      if (matched_line.size() != first + 17) begin
+        fail($sformatf("record queue round %0d: %0d records, expected 17", round, matched_line.size() - first));
+        continue;
+      end
+
+      // all 15 headers queued behind the crop
+      last_decision_ns = matched_end_ns[first + 15] + matched_decision_cycles[first + 15] * period_ns;
+      if (last_decision_ns >= matched_sop_ns[first + 1])
+        fail($sformatf("bench: record queue round %0d: the 15th header was decided after the crop had left", round));
+    end
+    bank_free_bound_cycles = 0;
   endtask
 
   //==========================================================================================================
