@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import math
 import os
 import re
@@ -399,6 +400,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("ir", help="the ir folder of a sign-off run")
     parser.add_argument("--def", dest="layout", help="the run's DEF (default: ../layout/final.def beside the ir folder)")
+    parser.add_argument("--report", help="the run's report.json (default: beside the ir folder)")
     parser.add_argument("--tech", default=str(kit_lef("sg13g2_tech.lef")), help="the technology LEF")
     parser.add_argument("--lef", action="append", help="LEF files of the masters (default: the kit's cells, pads and SRAMs)")
     arguments = parser.parse_args()
@@ -424,6 +426,17 @@ def main():
                 cut_between[below, above] = cut_between[above, below] = layer["name"]
         masters = read_masters([arguments.tech] + lefs)
         units, vias, components, pins, nets = read_def(layout, read_technology_vias(arguments.tech))
+        # Drop files of an analysis that did not pass are not read
+        report = Path(arguments.report) if arguments.report else ir.parent / "report.json"
+        try:
+            ir_check = json.loads(read_text(report)).get("checks", {}).get("ir")
+        except (json.JSONDecodeError, AttributeError) as error:
+            raise Unread(f"{report}: not a sign-off report ({error})")
+        if not isinstance(ir_check, dict) or "status" not in ir_check:
+            raise Unread(f"{report}: no ir check")
+        if ir_check["status"] != "pass":
+            raise Unread(f"{report}: the run's ir check ended '{ir_check['status']}', so its drop files are not read")
+
         stems = sorted(path.name[:-len(".current.csv")] for path in ir.glob("*.current.csv"))
         if not stems:
             raise Unread(f"{ir}: no NET.current.csv")

@@ -15,35 +15,41 @@ CELLS_CASE_DIR := $(CHECKS_DIR)/cells_case
 
 # Static drop and current density of the sign-off run, at 1.25 times its current
 check-supply:
-	$(PYTHON) scripts/check_supply.py $(SIGNOFF_DIR)/ir --def $(SIGNOFF_DIR)/layout/final.def --tech $(TECH_LEF)
+	$(PYTHON) scripts/check_supply.py $(SIGNOFF_DIR)/ir --def $(SIGNOFF_DIR)/layout/final.def --tech $(TECH_LEF) \
+	  --report $(SIGNOFF_DIR)/report.json
 
 # The same check on copies of the run's files, each of which must fail with its own line
 # A hot segment and a sagging supply, a layer without a limit in a copy of the
-# technology LEF, and a row cut short.
+# technology LEF, a row cut short, and the run's report with its ir check failed.
 check-supply-case:
 	rm -rf $(SUPPLY_CASE_DIR)
-	mkdir -p $(SUPPLY_CASE_DIR)/hot $(SUPPLY_CASE_DIR)/limit $(SUPPLY_CASE_DIR)/row
+	mkdir -p $(SUPPLY_CASE_DIR)/hot $(SUPPLY_CASE_DIR)/limit $(SUPPLY_CASE_DIR)/row $(SUPPLY_CASE_DIR)/failed
 	@test -d $(SIGNOFF_DIR)/ir || { echo "check-supply-case: no sign-off run in $(SIGNOFF_DIR)"; exit 1; }
 	cp $(SIGNOFF_DIR)/ir/*.tcl $(SIGNOFF_DIR)/ir/*.csv $(SUPPLY_CASE_DIR)/limit/
 	cp $(SIGNOFF_DIR)/ir/*.tcl $(SIGNOFF_DIR)/ir/*.csv $(SUPPLY_CASE_DIR)/row/
 	cp $(SIGNOFF_DIR)/ir/*.tcl $(SUPPLY_CASE_DIR)/hot/
+	cp $(SIGNOFF_DIR)/ir/*.tcl $(SIGNOFF_DIR)/ir/*.csv $(SUPPLY_CASE_DIR)/failed/
+	$(PYTHON) tests/cases/supply_report_ir_failed.py $(SIGNOFF_DIR)/report.json $(SUPPLY_CASE_DIR)/report_ir_failed.json
 	for file in $(SIGNOFF_DIR)/ir/*.csv; do \
 	  awk -f tests/cases/supply_hot_spot.awk $$file > $(SUPPLY_CASE_DIR)/hot/$$(basename $$file); \
 	done
 	sed '/^LAYER Metal3$$/,/^END Metal3$$/{/DCCURRENTDENSITY/d}' $(TECH_LEF) > $(SUPPLY_CASE_DIR)/tech_no_metal3_limit.lef
 	for file in $(SUPPLY_CASE_DIR)/row/*.current.csv; do cat tests/cases/supply_broken_row.csv >> $$file; done
 	@failed=0; \
-	for case in hot limit row; do \
+	for case in hot limit row failed; do \
 	  tech=$(TECH_LEF); \
+	  report=$(SIGNOFF_DIR)/report.json; \
 	  if [ $$case = limit ]; then tech=$(SUPPLY_CASE_DIR)/tech_no_metal3_limit.lef; fi; \
+	  if [ $$case = failed ]; then report=$(SUPPLY_CASE_DIR)/report_ir_failed.json; fi; \
 	  $(PYTHON) scripts/check_supply.py $(SUPPLY_CASE_DIR)/$$case --def $(SIGNOFF_DIR)/layout/final.def \
-	    --tech $$tech > $(SUPPLY_CASE_DIR)/$$case.log 2>&1; \
+	    --tech $$tech --report $$report > $(SUPPLY_CASE_DIR)/$$case.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^FAIL' $(SUPPLY_CASE_DIR)/$$case.log; \
 	  case $$case in \
 	    hot) expected='^FAIL (drop|current)/' ;; \
 	    limit) expected='^FAIL current/[^/]+/Metal3: the technology LEF gives Metal3 no DCCURRENTDENSITY' ;; \
 	    row) expected='^FAIL supply: .*current\.csv:[0-9]+: 3 fields' ;; \
+	    failed) expected="^FAIL supply: .*ir check ended 'fail'" ;; \
 	  esac; \
 	  if [ $$status -eq 0 ]; then echo "check-supply-case: FAIL: the check passed the $$case case"; failed=1; \
 	  elif [ $$case = hot ] && ! { grep -qE '^FAIL drop/' $(SUPPLY_CASE_DIR)/$$case.log && \
