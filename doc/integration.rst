@@ -346,34 +346,31 @@ arc. The model leaves out path exceptions given with ``-through`` or ``-to``, su
 ``irq``, so it can be tighter than the design. Its ``voltage_map`` gives every supply the core voltage,
 IOVDD included, which a power tool must correct to 3.0, 3.3 and 3.6 V.
 
-.. list-table:: Functional timing in the model sessions (``make handoff`` on the layout of commit 7c2978b)
+.. list-table:: Functional timing in the model sessions (``make handoff`` in the clean run of commit 775b960)
    :header-rows: 1
 
    * - Corner
      - Worst setup slack
      - Worst hold slack
    * - slow_1p08V_125C
-     - -0.02 ns, the tree SRAM's address
-     - 0.35 ns
+     - 0.09 ns
+     - 0.39 ns
    * - typ_1p20V_25C
-     - 0.42 ns
+     - 0.57 ns
      - 0.22 ns
    * - fast_1p32V_m40C
-     - 0.63 ns
-     - 0.14 ns
+     - 0.73 ns
+     - 0.13 ns
 
-The slow corner's setup path ends at the tree SRAM's address, where the timing ECO (commit 1939abd) closed
-a 0.007 ns miss by sign-off's extraction. Our extraction reads it 0.02 ns short. The read-back in OpenROAD
-gives the same -0.02 and 0.35 ns at the slow corner.
+Sign-off reads the slow corner's worst setup slack as 0.021 ns, at the tree SRAM's read data, against
+0.09 ns in the model session, so a path can read up to about 0.07 ns better from these views than in
+sign-off. The read-back in OpenROAD gives 0.10 and 0.38 ns at the slow corner.
 
 Building the views
 ------------------
 
-The whole target took 1 minute 40 to 50 seconds on 4 threads for the layout of commit 7c2978b, about 80
-seconds of it in the read-back. That layout predates the test clock change above and the RTL changes made
-since RTL freeze (the CLOSURE_DROPS counter and the crop origin of a slot that closes again before its
-decision), so its views are built again from the next layout. Its ``shift`` SDC already follows the new
-test clocking, which the layout lacks, so ``shift`` is not timed from these views.
+The whole target took about 3 minutes on 4 threads in the clean run of commit 775b960, the read-back
+included.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -437,7 +434,8 @@ ECO layout's netlist as the final netlist. The pin list holds for both, since th
 Open items
 ==========
 
-The design is not signed off. These items are open, each with its figure and the run that gave it.
+The frozen layout is signed off: the clean ``make signoff`` of commit 775b960 gave SIGNOFF PASS, with
+every own script passing. These items are open, each with its figure and the run that gave it.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -446,14 +444,11 @@ The design is not signed off. These items are open, each with its figure and the
    * - Item
      - Figure
      - Run
-   * - Static drop analysis
-     - the clean run's drop analysis could not start, because the supply ports had become 3 um strips;
-       with the supply ports over their whole bond pads again (commit 2a024c6) it passes at 0.545% of drop
-       at the run's power. Every other check of the clean run passed, DRC and LVS included.
-     - clean ``make signoff`` of commit 975a31c; ``--only`` run on commit 2a024c6
-   * - Whole run of the current layout
-     - the layout of commit 2a024c6 has not had a whole run; the views of this document are built from it
-     - none yet
+   * - Hand-off ECO
+     - the stage, its XOR check and its configuration are in place (4 nets rerouted, layers below Metal1
+       identical on the layout of commit 775b960); a whole run of ``signoff/sdu_chip_eco.toml`` has not
+       yet passed
+     - ``make handoff-eco``, ``make check-xor``
    * - Equivalence
      - 470 of 44,156 compare points rest on random simulation
      - sign-off rtl check of the clean run
@@ -461,7 +456,3 @@ The design is not signed off. These items are open, each with its figure and the
      - cycle counter bit 23 (2^23 cycles), a clock gate's test enable, a crop bank's BIST clock and the
        tree SRAM's read enable during writes, each out of reach of the bench for the reason the README gives
      - sign-off mutants check
-   * - Hand-off ECO
-     - the stage, its XOR check and its configuration are in place (4 nets rerouted, layers below Metal1
-       identical); no whole sign-off run of ``signoff/sdu_chip_eco.toml`` yet
-     - ``make handoff-eco``, ``make check-xor``

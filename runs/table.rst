@@ -144,4 +144,15 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - 55.9%, cell area 1.66 mm2
      - 74,135
 
+   * - signoff_fourth
+     - 775b960, clean make signoff with --record
+     - GDS, whole sign-off, own scripts
+     - met in every mode and corner, +0.021 ns (func, slow)
+     - 0.00
+     - +0.124
+     - 0 router violations
+     - SIGNOFF PASS: DRC clean, LVS clean, ir 0.545%
+     - 55.9%, cell area 1.66 mm2
+     - 74,135
+
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
