@@ -213,10 +213,10 @@ reset_sweep, registers, and bist with +sram_fault), or the flow check, that hold
        sign-off met shift setup at every corner and hold but at ten pixel inputs at the fast corner
        (-0.043 ns), the second at two (-0.005 ns). The cause was the test clock plan: the pixel
        capture registers took ``clk`` through the pixel clock mux, about 2.5 ns after the pin. The
-       pixel domain now keeps ``pix_clk`` in test mode, and the case closes with the shift-mode
-       timing of the whole sign-off run named in the README.
-     - sign-off timing in mode ``shift`` (runs/signoff_first.rst, runs/signoff_second.rst, and the run
-       named in the README), ``make scan-shift``
+       pixel domain now keeps ``pix_clk`` in test mode. The clean sign-off of commit 775b960 met shift
+       setup and hold at every corner (SIGNOFF PASS), which closes the case.
+     - sign-off timing in mode ``shift`` (runs/signoff_first.rst, runs/signoff_second.rst,
+       runs/signoff_fourth.rst), ``make scan-shift``
    * - L1
      - serious
      - The latency bound assumed that the pixel emitter trails by at most one line. With line starts every
