@@ -446,8 +446,8 @@ every own script passing. These items are open, each with its figure and the run
      - Run
    * - Hand-off ECO
      - the stage, its XOR check and its configuration are in place (4 nets rerouted, layers below Metal1
-       identical on the layout of commit 775b960); a whole run of ``signoff/sdu_chip_eco.toml`` has not
-       yet passed
+       identical on the layout of commit 775b960); the first whole run of ``signoff/sdu_chip_eco.toml``
+       passed every check that ended, LVS included, but was stopped in DRC with no verdict
      - ``make handoff-eco``, ``make check-xor``
    * - Equivalence
      - 470 of 44,156 compare points rest on random simulation

@@ -155,4 +155,15 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - 55.9%, cell area 1.66 mm2
      - 74,135
 
+   * - signoff_eco_first
+     - 5934eae, make signoff-eco on the layout of 775b960
+     - ECO layout, whole sign-off of sdu_chip_eco (stopped in DRC)
+     - met in every mode and corner; the ECO path +1.018 ns at the stage
+     - 0.00
+     - met
+     - 0 violations around the change
+     - LVS clean, ir passed; DRC not ended, no verdict
+     - unchanged (no cell added, removed or moved)
+     - 74,360 (patched RTL)
+
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
