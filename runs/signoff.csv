@@ -17,3 +17,21 @@ sdu_chip,setup_slack_ns,0
 sdu_chip,synth_cells,74493
 sdu_chip,timed_endpoints,107501
 sdu_chip,wire_length_um,6.0078e+06
+sdu_chip_eco,bench_decision_cycles,60.66
+sdu_chip_eco,bench_line_cycles,63.99
+sdu_chip_eco,bench_power_from_ns,71772.4
+sdu_chip_eco,bench_power_to_ns,92203.3
+sdu_chip_eco,bench_pulse_error_cycles,0.962
+sdu_chip_eco,cell_area_um2,1.65847e+06
+sdu_chip_eco,core_area_um2,3.79653e+06
+sdu_chip_eco,die_area_um2,7.18776e+06
+sdu_chip_eco,excepted_endpoints,6660
+sdu_chip_eco,exceptions,25
+sdu_chip_eco,hold_slack_ns,0.123814
+sdu_chip_eco,max_delays_ns,8
+sdu_chip_eco,period_ns,7.2727
+sdu_chip_eco,power_mw,125.768
+sdu_chip_eco,setup_slack_ns,0
+sdu_chip_eco,synth_cells,74360
+sdu_chip_eco,timed_endpoints,107501
+sdu_chip_eco,wire_length_um,6.00813e+06
