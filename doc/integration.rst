@@ -434,8 +434,9 @@ ECO layout's netlist as the final netlist. The pin list holds for both, since th
 Open items
 ==========
 
-The frozen layout is signed off: the clean ``make signoff`` of commit 775b960 gave SIGNOFF PASS, with
-every own script passing. These items are open, each with its figure and the run that gave it.
+Both layouts are signed off in release 1.0 (commit 83bacc1), whose clean ``make signoff`` ran the
+sign-off command with ``--release`` on each and every own script, all passing. These items are open, each
+with its figure and the run that gave it.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -444,14 +445,9 @@ every own script passing. These items are open, each with its figure and the run
    * - Item
      - Figure
      - Run
-   * - Hand-off ECO
-     - the stage, its XOR check and its configuration are in place (4 nets rerouted, layers below Metal1
-       identical on the layout of commit 775b960); the first whole run of ``signoff/sdu_chip_eco.toml``
-       passed every check that ended, LVS included, but was stopped in DRC with no verdict
-     - ``make handoff-eco``, ``make check-xor``
    * - Equivalence
-     - 470 of 44,156 compare points rest on random simulation
-     - sign-off rtl check of the clean run
+     - 470 of 44,156 compare points (467 in the ECO layout) rest on random simulation
+     - sign-off rtl check of the release run
    * - Mutant survivors
      - cycle counter bit 23 (2^23 cycles), a clock gate's test enable, a crop bank's BIST clock and the
        tree SRAM's read enable during writes, each out of reach of the bench for the reason the README gives

@@ -166,4 +166,15 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - unchanged (no cell added, removed or moved)
      - 74,360 (patched RTL)
 
+   * - release_1_0
+     - 83bacc1, clean make signoff with --release, both configurations
+     - GDS of both layouts, both release sign-off runs, own scripts
+     - met in every mode and corner, +0.021 ns (frozen) and +0.022 ns (ECO), func, slow
+     - 0.00
+     - +0.124 (frozen), +0.124 (ECO)
+     - 0 router violations
+     - SIGNOFF PASS for sdu_chip and SIGNOFF PASS for sdu_chip_eco; DRC (main rules), LVS clean in both
+     - 55.9%, cell area 1.66 mm2, the same cells in both
+     - 74,493 by the size check (ECO 74,360)
+
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
