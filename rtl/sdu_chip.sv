@@ -1,6 +1,10 @@
 // Chip top: the pad ring around the core, 52 signal pads and 16 supply pads
 module sdu_chip #(
+`ifdef SDU_S8
+  parameter int SLOTS = 8
+`else
   parameter int SLOTS = 6
+`endif
 ) (
   input  wire        pix_clk,
   input  wire        pix_valid,

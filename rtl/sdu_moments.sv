@@ -305,9 +305,17 @@ module sdu_moments #(
   assign elapsed_now = line_end ? 7'd0 : elapsed;
   assign pending_count = ones(pending_now);
   assign fold_cycles = 8'(elapsed_now) + 8'(pending_count) * 8'd6;
+`ifdef SDU_S8
+  // A readback may also go between a line's closing folds, so that a burst of eight closures reaches the
+  // engine before the next burst. The last closing fold must then still take the stamp by cycle 58.
+  assign readback_fits = (pending_now == '0) || (fold_cycles <= ((|closing_now) ? 8'd60 : 8'd66));
+  assign free = !busy || (step == (reading_back ? 3'd2 : 3'd5));
+  assign issue_readback = free && readback_request && readback_fits;
+`else
   assign readback_fits = (pending_now == '0) || (fold_cycles <= 8'd66);
   assign free = !busy || (step == (reading_back ? 3'd2 : 3'd5));
   assign issue_readback = free && readback_request && !(|closing_now) && readback_fits;
+`endif
   assign issue_fold = free && !issue_readback && (|pending_now);
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -171,7 +171,13 @@ module sdu_scheduler #(
       fire_doublet <= 1'b0;
     end else begin
       fire_valid <= sort_enable && (head_due || (arrival_valid && arrival_late));
+`ifdef SDU_S8
+      // A doublet also fires the waste output, as after the hand-off ECO
+      fire_mask <= sort_enable ? ((head_due ? entry_mask[head] : 4'd0) | ((arrival_valid && arrival_late) ? 4'b1000 : 4'd0) |
+                                  (((head_due && entry_doublet[head]) || (arrival_valid && arrival_late && arrival_doublet)) ? 4'b1000 : 4'd0)) : 4'd0;
+`else
       fire_mask <= sort_enable ? ((head_due ? entry_mask[head] : 4'd0) | ((arrival_valid && arrival_late) ? 4'b1000 : 4'd0)) : 4'd0;
+`endif
       fire_doublet <= sort_enable && ((head_due && entry_doublet[head]) || (arrival_valid && arrival_late && arrival_doublet));
     end
   end

@@ -115,6 +115,49 @@ module sdu_tree_engine #(
   logic         next_crop;
   logic [3:0]   next_origin;
 
+`ifdef SDU_S8
+  // Two walkers
+  logic        walker_claim [2];
+  logic        walker_release [2];
+  logic        walker_idle [2];
+  logic        walker_claim_allowed [2];
+  logic        walker_loading [2];
+  logic        walker_reading [2];
+  logic        walker_copying [2];
+  logic        walker_finished [2];
+  logic [7:0]  walker_address [2];
+  logic [1:0]  walker_class [2];
+  logic        walker_depth [2];
+  logic [3:0]  walker_slot [2];
+  logic [23:0] walker_close_stamp [2];
+  logic        walker_doublet [2];
+  logic        walker_oversize [2];
+  logic [12:0] walker_area [2];
+  logic [6:0]  walker_height [2];
+  logic        walker_crop [2];
+  logic [3:0]  walker_origin [2];
+  logic        copy_features;
+  logic        set_available;
+  logic        set_claimed;
+
+  // Closing order of the walks
+  logic        order_first;
+  logic        order_second;
+  logic [1:0]  order_count;
+  logic        order_push;
+  logic        order_pop;
+  logic        order_pushed;
+  logic        release_any;
+
+  // Register port access
+  typedef enum logic [1:0] {
+    ACCESS_NONE,
+    ACCESS_READ,
+    ACCESS_HOLD
+  } access_t;
+  access_t     access_state;
+  logic        access_start;
+`else
   // Walk
   state_t      state;
   logic [2:0]  level;
@@ -140,6 +183,7 @@ module sdu_tree_engine #(
   logic        walk_end;
   logic        forced;
   logic        start_next;
+`endif
 
   // Tree SRAM and its access port
   logic        sram_enable;
@@ -199,7 +243,12 @@ module sdu_tree_engine #(
   );
 
   // Feature formation into the next set
+`ifdef SDU_S8
+  // A set may start in the cycle in which a walker copies the last one, so sets follow every 12 cycles
+  assign job_start = head_valid && !job_busy && (!next_full || copy_features);
+`else
   assign job_start = head_valid && !job_busy && !next_full;
+`endif
 
   sdu_feature_unit u_features (
     .clock       (clock),
@@ -247,6 +296,205 @@ module sdu_tree_engine #(
     end
   end
 
+`ifdef SDU_S8
+  // Set claim
+  // A walker claims the next set when it is complete or will be by the time the root node loads, and only when
+  // the other walker will not read the SRAM in the cycle of its root read. The set stays claimed until the
+  // walker copies it.
+  assign access_pending = tree_request && !tree_done;
+  assign set_available = (next_full || near_done) && !set_claimed && !access_pending && !bist_active;
+  assign walker_claim[0] = set_available && walker_claim_allowed[0] && !walker_loading[1];
+  assign walker_claim[1] = set_available && walker_claim_allowed[1] && !walker_loading[0] && !walker_claim[0];
+  assign copy_features = walker_copying[0] || walker_copying[1];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      set_claimed <= 1'b0;
+    end else if (walker_claim[0] || walker_claim[1]) begin
+      set_claimed <= 1'b1;
+    end else if (copy_features) begin
+      set_claimed <= 1'b0;
+    end
+  end
+
+  generate
+    for (genvar w = 0; w < 2; w++) begin : gen_walker
+      sdu_tree_walker u_walker (
+        .clock                (clock),
+        .reset_n              (reset_n),
+        .claim                (walker_claim[w]),
+        .release_decision     (walker_release[w]),
+        .next_features        (next_features),
+        .next_slot            (next_slot),
+        .next_close_stamp     (next_close_stamp),
+        .next_doublet         (next_doublet),
+        .next_oversize        (next_oversize),
+        .next_crop            (next_crop),
+        .next_origin          (next_origin),
+        .sram_read_data       (sram_read_data),
+        .idle                 (walker_idle[w]),
+        .claim_allowed        (walker_claim_allowed[w]),
+        .loading              (walker_loading[w]),
+        .reading              (walker_reading[w]),
+        .copying              (walker_copying[w]),
+        .finished             (walker_finished[w]),
+        .read_address         (walker_address[w]),
+        .decision_class       (walker_class[w]),
+        .decision_depth       (walker_depth[w]),
+        .decision_slot        (walker_slot[w]),
+        .decision_close_stamp (walker_close_stamp[w]),
+        .decision_doublet     (walker_doublet[w]),
+        .decision_oversize    (walker_oversize[w]),
+        .decision_area        (walker_area[w]),
+        .decision_height      (walker_height[w]),
+        .decision_crop        (walker_crop[w]),
+        .decision_origin      (walker_origin[w])
+      );
+    end
+  endgenerate
+
+  // Reorder stage
+  // Walks are claimed in closing order and their decisions leave in the same order. A decision leaves in its
+  // leaf cycle when its walk is the oldest, and a short walk that ends first waits in its walker until the
+  // older one's decision has left. The decision stamp is the cycle in which it leaves.
+  assign release_any = (order_count != 2'd0) && walker_finished[order_first];
+  assign walker_release[0] = release_any && !order_first;
+  assign walker_release[1] = release_any && order_first;
+  assign order_push = walker_claim[0] || walker_claim[1];
+  assign order_pushed = walker_claim[1];
+  assign order_pop = release_any;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      order_first <= 1'b0;
+      order_second <= 1'b0;
+      order_count <= 2'd0;
+    end else begin
+      if (order_push && !order_pop) begin
+        order_count <= order_count + 2'd1;
+      end else if (order_pop && !order_push) begin
+        order_count <= order_count - 2'd1;
+      end
+      if (order_pop) begin
+        order_first <= (order_count == 2'd2) ? order_second : order_pushed;
+      end else if (order_push && (order_count == 2'd0)) begin
+        order_first <= order_pushed;
+      end
+      if (order_push && ((order_count == 2'd2) || ((order_count == 2'd1) && !order_pop))) begin
+        order_second <= order_pushed;
+      end
+    end
+  end
+
+  // Register port access
+  // An access waits until both walkers are idle, which is one walk at most, since no set is claimed while it
+  // waits.
+  assign access_start = (access_state == ACCESS_NONE) && access_pending && !bist_active && walker_idle[0] &&
+                        walker_idle[1];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      access_state <= ACCESS_NONE;
+      tree_done <= 1'b0;
+    end else begin
+      tree_done <= 1'b0;
+      case (access_state)
+        ACCESS_NONE: begin
+          if (access_pending && bist_active) begin
+            tree_done <= 1'b1;
+          end else if (access_start) begin
+            access_state <= ACCESS_READ;
+          end
+        end
+        ACCESS_READ: begin
+          access_state <= ACCESS_HOLD;
+        end
+        default: begin
+          access_state <= ACCESS_NONE;
+          tree_done <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      tree_read_data <= 48'd0;
+    end else if ((access_state == ACCESS_NONE) && access_pending && bist_active) begin
+      tree_read_data <= 48'd0;
+    end else if ((access_state == ACCESS_HOLD) && !tree_write) begin
+      tree_read_data <= sram_read_data;
+    end
+  end
+
+  // Tree SRAM
+  // The enable and write come from registers. The address is the reading walker's child address straight from
+  // its compare, or the register port's address during an access.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+    end else begin
+      sram_enable <= walker_claim[0] || walker_claim[1] || walker_loading[0] || walker_loading[1] || access_start;
+      sram_write <= access_start && tree_write;
+    end
+  end
+
+  always_comb begin
+    if (access_state == ACCESS_READ) begin
+      sram_address = tree_address;
+    end else if (walker_reading[0]) begin
+      sram_address = walker_address[0];
+    end else begin
+      sram_address = walker_address[1];
+    end
+  end
+
+  sdu_sram_256x48 u_tree_sram (
+    .clock              (clock),
+    .enable             (sram_enable),
+    .write              (sram_write),
+    .address            (sram_address),
+    .write_data         (tree_write_data),
+    .read_data          (sram_read_data),
+    .bist_clock         (clock),
+    .bist_enable        (tree_bist_enable),
+    .bist_memory_enable (tree_bist_memory_enable),
+    .bist_write         (tree_bist_write),
+    .bist_read          (tree_bist_read),
+    .bist_address       (tree_bist_address),
+    .bist_write_data    (tree_bist_write_data)
+  );
+
+  assign tree_bist_read_data = sram_read_data;
+
+  // Decision in closing order
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      decision_valid <= 1'b0;
+      count_depth_forced <= 1'b0;
+    end else begin
+      decision_valid <= release_any;
+      count_depth_forced <= release_any && walker_depth[order_first];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (release_any) begin
+      decision_class <= walker_class[order_first];
+      decision_depth <= walker_depth[order_first];
+      decision_stamp <= cycle_counter;
+      decision_slot <= walker_slot[order_first];
+      decision_close_stamp <= walker_close_stamp[order_first];
+      decision_doublet <= walker_doublet[order_first];
+      decision_oversize <= walker_oversize[order_first];
+      decision_area <= walker_area[order_first];
+      decision_height <= walker_height[order_first];
+      decision_crop <= walker_crop[order_first];
+      decision_origin <= walker_origin[order_first];
+    end
+  end
+`else
   // The root read may start when the next set is complete before the copy
   assign ready_soon = next_full || near_done;
   assign ready_now = next_full || last_write;
@@ -412,6 +660,8 @@ module sdu_tree_engine #(
   assign decision_crop = current_crop;
   assign decision_origin = current_origin;
 
+`endif
+
   // Lost closure
   // A dropped closure never reaches the export, so its bank is handed back here.
   always_ff @(posedge clock or negedge reset_n) begin
@@ -427,6 +677,10 @@ module sdu_tree_engine #(
   end
 
   assign count_decision = decision_valid;
+`ifdef SDU_S8
+  assign tree_busy = !walker_idle[0] || !walker_idle[1] || job_busy || holding || next_full;
+`else
   assign tree_busy = (state == ROOT) || (state == LOAD) || (state == COMPARE) || job_busy || holding || next_full;
+`endif
 
 endmodule
