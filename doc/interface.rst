@@ -883,3 +883,40 @@ shifts and captures, since ``rst_n`` would clear the chains. It changes ``scan_i
 change at the edge itself is never taken early. ``scan_out`` changes after each rising edge and is
 sampled before the next one. A chain of N flops gives back each bit N rising edges after it was
 taken.
+
+
+Derivative sdu_chip_s8
+======================
+
+The derivative has the same ports, registers and formats with ``SLOTS`` = 8. It behaves as the ECO layout
+does: a fire drives ``sort_out[3]`` when its mask has bit 3 set or its doublet bit is set, and
+LAST_FIRED shows the waste bit in both cases. The values that follow from ``SLOTS`` and the engine are these.
+
+.. list-table:: Values of the derivative
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - ID
+     - 0x5344_0108
+   * - DROP_DELAY lower bound
+     - 32 x 8 + 64 = 320 cycles
+   * - BIST_RESULT bits
+     - bits 0 and 1 the moment SRAMs, bit 2 the tree SRAM, bits 3 to 10 the crop banks
+   * - BIST run time
+     - about 24,320 cycles (177 us)
+   * - decision stamp in a record header
+     - the cycle in which the decision left the tree engine, which is the leaf cycle unless the walk of an
+       earlier closure was still running
+   * - SPI tree access
+     - served when neither walker is walking, after at most one walk (18 cycles), and no walk starts while
+       it waits
+   * - closures under the worst operating traffic
+     - none dropped with eight single-line cells on every other line at the fastest line rate; CLOSURE_DROPS
+       stays 0
+   * - records under the same traffic
+     - about five of every eight leave on the east bus, and RECORD_DROPS counts the rest
+
+Decisions reach the scheduler and the east bus in closing order. When a short walk ends before an earlier
+closure's long one, its decision waits for the earlier one and leaves in the next cycle.

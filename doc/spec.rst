@@ -1484,6 +1484,169 @@ when the counter reaches 0x001000 + 600 - 15 = 0x001249.
 The two records of the line leave in an order that the design is free to choose.
 
 
+Derivative sdu_chip_s8
+======================
+
+The derivative is the same chip at the planned eight object slots: eight crop banks, 11 SRAMs, the same
+pads, pinout, clocks, modes, port budgets and east bus format. It behaves as the chip after the hand-off ECO,
+so a doublet also fires the waste output. Its design description defines ``SDU_S8``, and every change below
+sits behind that define, so the released sources elaborate as released without it. ``sdu_chip`` stays the
+top module, with ``SLOTS`` = 8 under the define.
+
+At eight slots the released engine cannot keep up with the worst operating traffic. Eight single-line cells
+on every other line at the fastest line rate close in bursts of eight, 128 cycles apart, and one walker needs
+22 c + 4 = 180 cycles for a burst (under Closure queue). The derivative changes three things.
+
+* Two walkers. Each walker holds a feature set, its node register and a level count, and walks at two
+  cycles a level as before. A walker reads the tree SRAM only in its root cycle and in its compare cycles,
+  which leave the SRAM idle in between. A walker may claim a feature set only when the other walker will not
+  read the SRAM in the cycle of the claimant's root read, so the two walks interleave on alternate cycles.
+  The A_ADDR mux gains one 2:1 stage in front of the child address.
+* Feature sets every 13 cycles. A set may start in the cycle in which a walker copies the last one, and a
+  set goes to whichever walker is free. A record readback may also go between a line's closing folds, as
+  long as every fold of the line still starts by cycle 57 after the line end, so the last closing fold takes
+  the line's stamp in time.
+* A reorder stage. Walks are claimed in closing order and a two-entry list keeps that order. A decision
+  leaves in its leaf cycle when its walk is the oldest. A shorter walk that ends first (an oversize cell, a
+  leaf at the root) waits in its walker until the older decision has left. The scheduler merges only with its
+  newest entry, so it must see the decisions in closing order. The decision stamp is the cycle in which the
+  decision leaves, which is the leaf cycle unless an older walk was still running.
+
+Tree accesses over SPI wait until both walkers are idle, and no new walk starts while one waits, so an
+access waits at most one walk and its root cycle (18 cycles) and then takes 3. That is still within the 30
+cycles that the register port allows for a read answer.
+
+Two bursts, cycle by cycle
+--------------------------
+
+The table follows the worst operating traffic at eight slots. Cycles count from the end of emission of the
+line that holds the eight cells (the moment unit's line end). The next burst's line ends at cycle 128 and the
+same pattern repeats from there. The figures come from a simulation of the derivative's RTL with the bench's
+traffic and a tree whose paths are eight nodes long.
+
+.. list-table:: One burst of eight closures
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Closure
+     - Closing fold starts
+     - Record to the engine
+     - Features start
+     - Walk (walker, claim)
+     - Decision leaves
+   * - 1
+     - 0
+     - straight, 0 to 5
+     - 7
+     - 0, 17
+     - 34
+   * - 2
+     - 6
+     - readback at 18
+     - 25
+     - 0, 35
+     - 52
+   * - 3
+     - 12
+     - readback at 33
+     - 40
+     - 1, 50
+     - 67
+   * - 4
+     - 21
+     - readback at 48
+     - 55
+     - 0, 65
+     - 82
+   * - 5
+     - 27
+     - readback at 61
+     - 68
+     - 1, 78
+     - 95
+   * - 6
+     - 36
+     - readback at 74
+     - 81
+     - 0, 91
+     - 108
+   * - 7
+     - 42
+     - readback at 87
+     - 94
+     - 1, 104
+     - 121
+   * - 8
+     - 51
+     - readback at 100
+     - 107
+     - 0, 117
+     - 134
+
+The moment SRAMs serve the eight closing folds (six accesses each) and three readbacks (three accesses each)
+from cycle 0 to 56, and the other four readbacks at 61, 74, 87 and 100. The tree SRAM serves one root read and
+up to seven child reads per walk, on alternate cycles for the two walkers. An SPI tree access that arrives
+during the burst waits for both walkers and delays the rest of the burst by up to 21 cycles. The last readback
+then comes at 121, still before the next burst's first closing fold at 128.
+
+The closure queue holds at most four entries during a burst, and none when the next one starts, so no closure
+is dropped however long the traffic lasts. The bench runs this traffic and reports ``closure_drops``, which
+the derivative's limits hold at 0.
+
+Latency, drop delay and queues
+------------------------------
+
+A cell without contention takes the same path as before, with its record straight into the features and a
+free walker, and its decision comes no later than in the released engine (the latency table under Decision
+latency, 108 cycles of 120).
+
+The last of eight decisions of one line leaves 134 cycles after the line end, which is at most 81 cycles after
+the closing line's END, so 215 cycles in all. The smallest drop delay is 32 x 8 + 64 = 320 cycles, which
+leaves 105 cycles for tree accesses and labeling. The scheduler's 32-entry queue holds one entry per closing
+line and is not changed, so it still cannot overflow for drop delays up to 1,984 cycles.
+
+The east bus carries one header of 12 bytes in 24 core cycles, about five records per 128 cycles. Under the
+worst operating traffic eight records come per 128 cycles, so once the 16-place record queue is full about
+three records of each burst are dropped and counted in RECORD_DROPS. Every decision and pulse is still made.
+The line-rate figure ``line_cycles`` is measured with a workload within the bus rate.
+
+Other slot counts
+-----------------
+
+The same traffic was simulated with the derivative's engine at each accepted setting. The line rate holds at
+six to nine slots and not at ten.
+
+.. list-table:: Worst operating traffic by SLOTS
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - SLOTS
+     - Last readback
+     - Last decision
+     - Line rate
+   * - 6
+     - 72
+     - 106
+     - holds (the released engine also holds)
+   * - 7
+     - 87
+     - 121
+     - holds (the released engine fails with SPI tree accesses)
+   * - 8
+     - 100
+     - 134
+     - holds
+   * - 9
+     - 115
+     - 149
+     - holds
+   * - 10
+     - after 128
+     - after 128
+     - fails: ten closing folds take 60 of the 64 cycles, so no readback fits between them, and from the
+       third burst on four closures of each burst are dropped
+
+
 Known limitations
 =================
 
@@ -1502,4 +1665,5 @@ Known limitations
      - The tree engine falls behind and the closure queue fills (under Closure queue). A closure that finds
        it full is dropped with no decision, pulse or record. CLOSURE_DROPS counts it and
        IRQ_STATUS.CLOSURE_DROP sets. The chip is built with SLOTS = 6, where the queue fills only when the
-       pixel path leaves reset while BIST runs.
+       pixel path leaves reset while BIST runs. The derivative's engine holds this traffic up to nine slots
+       (under Derivative sdu_chip_s8), and ten slots would still drop closures.
