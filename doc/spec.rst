@@ -1512,6 +1512,12 @@ on every other line at the fastest line rate close in bursts of eight, 128 cycle
   newest entry, so it must see the decisions in closing order. The decision stamp is the cycle in which the
   decision leaves, which is the leaf cycle unless an older walk was still running.
 
+The derivative's core is taller, and its clock tree reaches the core registers about 3 ns after the short
+branch from the clock pad that clocks the sort output registers. The width timers therefore drive a register
+of pulse levels in the core, and each sort output register at its pad only copies that level, so the only
+path to the pads is one register-to-register wire. FIRE_OFFSET is 16 for the extra stage, and the pulse
+timing under Sort pulse timing is unchanged.
+
 Tree accesses over SPI wait until both walkers are idle, and no new walk starts while one waits, so an
 access waits at most one walk and its root cycle (18 cycles) and then takes 3. That is still within the 30
 cycles that the register port allows for a read answer.

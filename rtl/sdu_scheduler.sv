@@ -7,7 +7,12 @@ module sdu_scheduler #(
   // The line stamp is the counter value loaded 12 + s cycles after the END launch edge (s in (0, 1]), and sort_out
   // rises two edges after the counter reaches the fire time, so a pulse leaves 14 + s + drop_delay - FIRE_OFFSET
   // cycles after that edge. FIRE_OFFSET = 15 puts every rising edge within the cycle that ends at the programmed time.
+`ifdef SDU_S8
+  // One more stage before the sort output registers, so one more cycle of offset
+  parameter logic [23:0] FIRE_OFFSET = 24'd16
+`else
   parameter logic [23:0] FIRE_OFFSET = 24'd15
+`endif
 ) (
   input  logic        clock,
   input  logic        reset_n,
@@ -219,6 +224,45 @@ module sdu_scheduler #(
     end
   end
 
+`ifdef SDU_S8
+  // Pulse levels one register before the pads
+  // The sort output registers take clk from a short branch off its pad, about 3 ns ahead of the core tree on
+  // the tall derivative core, so the width timers stay in the core and only a register-to-register wire
+  // reaches the pads.
+  logic [3:0] pulse_level;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pulse_level <= 4'd0;
+      for (int k = 0; k < 4; k++) begin
+        remaining[k] <= 24'd0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (!sort_enable) begin
+          pulse_level[k] <= 1'b0;
+          remaining[k] <= 24'd0;
+        end else if (fire_mask[k]) begin
+          pulse_level[k] <= 1'b1;
+          remaining[k] <= pulse_cycles - 24'd1;
+        end else if (remaining[k] != 24'd0) begin
+          remaining[k] <= remaining[k] - 24'd1;
+        end else begin
+          pulse_level[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Sort output registers at the pads
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sort_out <= 4'd0;
+    end else begin
+      sort_out <= pulse_level;
+    end
+  end
+`else
   // Sort output registers at the pads
   // fire_doublet is registered beside the waste output so that a metal-only ECO can OR it into fire_mask[3].
   always_ff @(posedge clock or negedge reset_n) begin
@@ -243,6 +287,7 @@ module sdu_scheduler #(
       end
     end
   end
+`endif
 
   // Drop period from the synchronized drop_phase
   sdu_sync #(
