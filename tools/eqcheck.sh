@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a netlist of sdu_chip with the RTL, called by tools.mk
-# Usage: tools/eqcheck.sh NETLIST FOLDER SLOTS STAGES LIBERTY... -- SOURCE...
+# Usage: tools/eqcheck.sh NETLIST FOLDER SLOTS STAGES [-D DEFINE]... LIBERTY... -- SOURCE...
 # The last source holds the models of the pad cells, which the netlist needs too.
 set -euo pipefail
 
@@ -9,6 +9,11 @@ folder=$2
 slots=$3
 stages=$4
 shift 4
+defines=()
+while [ "$1" = "-D" ]; do
+  defines+=(-D "$2")
+  shift 2
+done
 libraries=()
 while [ "$1" != "--" ]; do
   libraries+=("$(readlink -f "$1")")
@@ -33,7 +38,7 @@ if grep -q 'sg13g2_sdfrbp' "$netlist"; then
 fi
 
 # Reference
-reference_options=(--top sdu_chip -G "SLOTS=$slots" --all-boxes --findings "$folder/in/findings.txt")
+reference_options=(--top sdu_chip -G "SLOTS=$slots" "${defines[@]}" --all-boxes --findings "$folder/in/findings.txt")
 for library in "${libraries[@]}"; do
   reference_options+=(--lib "$library")
 done

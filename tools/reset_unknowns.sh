@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Four-state simulation of sdu_chip after reset, called by tools.mk
-# Usage: tools/reset_unknowns.sh SOURCE_ROOT FOLDER [THREADS]
-# SOURCE_ROOT holds rtl/ and tests/cases/; it is the checkout itself or a patched copy of it.
+# Usage: tools/reset_unknowns.sh SOURCE_ROOT FOLDER [THREADS [DEFINE...]]
+# SOURCE_ROOT holds rtl/ and tests/cases/; it is the checkout itself or a patched copy of it. The
+# defines select a derivative of the RTL, such as SDU_S8.
 set -uo pipefail
 
 root=$1
 folder=$2
 threads=${3:-2}
+defines=("${@:4}")
 
 fail() {
   echo "reset-unknowns: FAIL: $*"
@@ -27,6 +29,9 @@ mkdir -p "$folder"
 list=$folder/files.f
 {
   echo "-DFUNCTIONAL"
+  for define in "${defines[@]}"; do
+    echo "-D$define"
+  done
   echo "-nospecify"
   for model in sg13g2_stdcell/verilog/sg13g2_udp.v \
                sg13g2_stdcell/verilog/sg13g2_stdcell.v \

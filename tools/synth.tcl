@@ -1,7 +1,9 @@
 # Synthesis of sdu_chip at the slow corner, run from the repository root by tools.mk
 
-# The style "units" keeps each unit of the core as a module, for its cell count
+# The style "units" keeps each unit of the core as a module, for its cell count. Any further
+# arguments are defines of the RTL, such as SDU_S8 for the derivative.
 lassign $argv slots out style
+set defines [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set units {
@@ -31,7 +33,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
-read_rtl -top sdu_chip -parameter SLOTS=$slots {*}[lsort [glob rtl/*.sv]]
+set define_options {}
+foreach define $defines {
+  lappend define_options -define $define
+}
+read_rtl -top sdu_chip -parameter SLOTS=$slots {*}$define_options {*}[lsort [glob rtl/*.sv]]
 if {$style eq "units"} {
   set_keep_hierarchy $units
 }

@@ -19,15 +19,17 @@ $(SYNTH_DIR)/slots: FORCE
 	@mkdir -p $(@D)
 	@echo $(SLOTS) | cmp -s - $@ || echo $(SLOTS) > $@
 
-# It is also rebuilt when the content of its sources changes, not their dates.
+# It is also rebuilt when the content of its sources changes, not their dates, or its defines
+# (SDU_S8 for the derivative), which the sums list after the files.
 SYNTH_INPUTS = tools/synth.tcl $(RTL) $(SYNTH_SDC)
+SYNTH_SUMS = $(if $(SYNTH_DEFINES),{ sha256sum $(SYNTH_INPUTS); echo "defines $(SYNTH_DEFINES)"; },sha256sum $(SYNTH_INPUTS))
 $(SYNTH_DIR)/inputs.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_INPUTS) | cmp -s - $@ || sha256sum $(SYNTH_INPUTS) > $@
+	@$(SYNTH_SUMS) | cmp -s - $@ || $(SYNTH_SUMS) > $@
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum $(SYNTH_DIR)/slots
 	@mkdir -p $(@D)
-	gatesyn tools/synth.tcl $(SLOTS) $(SYNTH_DIR) flat > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	gatesyn tools/synth.tcl $(SLOTS) $(SYNTH_DIR) flat $(SYNTH_DEFINES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	tclsh tools/cell_counts.tcl $(SYNTH_DIR)/cells.rpt > $(SYNTH_DIR)/counts.rpt
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log | sort -u
 	@cat $(SYNTH_DIR)/counts.rpt
@@ -35,7 +37,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum $(SYNTH_DIR)/slots
 # Each unit of the core kept as a module, for its own cell count
 $(SYNTH_DIR)/units.rpt: $(SYNTH_DIR)/inputs.sum $(SYNTH_DIR)/slots
 	@mkdir -p $(@D)
-	gatesyn tools/synth.tcl $(SLOTS) $(SYNTH_DIR) units > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
+	gatesyn tools/synth.tcl $(SLOTS) $(SYNTH_DIR) units $(SYNTH_DEFINES) > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
 	tclsh tools/cell_counts.tcl $(SYNTH_DIR)/units_cells.rpt > $@
 	@cat $@
 
@@ -49,7 +51,7 @@ EQUIVALENCE_DIR ?= build/eqcheck
 
 equivalence: $(LAST_NETLIST) tools/eqcheck.sh tools/pad_models.v tools/supply_pad_models.v tools/logic_netlist.tcl
 	bash tools/eqcheck.sh $(LAST_NETLIST) $(EQUIVALENCE_DIR) $(SLOTS) $(SYNTH_DIR)/stages \
-	  $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) -- $(RTL) tools/supply_pad_models.v tools/pad_models.v
+	  $(addprefix -D ,$(SYNTH_DEFINES)) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) -- $(RTL) tools/supply_pad_models.v tools/pad_models.v
 
 # Tool check
 tools-check:
@@ -63,7 +65,7 @@ RESET_UNKNOWNS_DIR ?= build/xcheck
 RESET_UNKNOWNS_THREADS ?= 2
 
 reset-unknowns:
-	bash tools/reset_unknowns.sh . $(RESET_UNKNOWNS_DIR)/rtl $(RESET_UNKNOWNS_THREADS)
+	bash tools/reset_unknowns.sh . $(RESET_UNKNOWNS_DIR)/rtl $(RESET_UNKNOWNS_THREADS) $(SYNTH_DEFINES)
 
 # The same check on a copy with one reset taken out, which must report unknown outputs
 # A run that fails for another reason (no simulator, a crash, no report line) fails this target too.
@@ -73,7 +75,7 @@ reset-unknowns-fault:
 	cp -r rtl tests $(RESET_UNKNOWNS_DIR)/fault/source/
 	patch -p1 -s -d $(RESET_UNKNOWNS_DIR)/fault/source < tests/cases/reset_unknowns_fault.patch
 	@bash tools/reset_unknowns.sh $(RESET_UNKNOWNS_DIR)/fault/source $(RESET_UNKNOWNS_DIR)/fault/sim \
-	  $(RESET_UNKNOWNS_THREADS) > $(RESET_UNKNOWNS_DIR)/fault/check.log 2>&1; \
+	  $(RESET_UNKNOWNS_THREADS) $(SYNTH_DEFINES) > $(RESET_UNKNOWNS_DIR)/fault/check.log 2>&1; \
 	status=$$?; \
 	cat $(RESET_UNKNOWNS_DIR)/fault/check.log; \
 	if [ $$status -eq 0 ]; then echo "reset-unknowns-fault: FAIL: the check passed on the faulty copy"; exit 1; fi; \
