@@ -43,8 +43,24 @@ set dbu [$block getDbUnitsPerMicron]
 # placement, which needs 1.52 / 0.52 = 2.92 mm2 beside the SRAMs. So the core takes 3.8 mm2,
 # here 1,950 by 1,950 um. The SRAM column, about 1,670 um tall with its channels, stands at
 # the south end, and the rows above it hold the register port.
+#
+# At eight slots the column of 11 SRAMs is 2,078 um tall, so it sets the height together with the
+# rows above it. At six slots the placer puts about 0.27 mm2 of cells there, the labeler and the top of
+# the line receiver, which fill 72 rows at 52%. With 25 rows the labeler spilled into the top bank
+# channel and its nets wrapped round bank 7, for 580 tracks of overflow at global route against 141.
+# So the core is 2,078 + 273 um tall. The 11 SRAMs with their halos take 1.11 mm2. The 1.36 mm2 of
+# synthesized cells grow by 14.6 um2 for each of the 15,504 scan flops and 6.8% for tie cells,
+# repair and spares, as at six slots, to about 1.69 mm2, which needs 3.25 mm2 beside the SRAMs. The
+# core then takes 4.36 mm2, 1,855 by 2,351 um, which the derivative's settings give as CORE_WIDTH and
+# CORE_HEIGHT.
 set core_width 1950.0
 set core_height 1950.0
+if {[info exists ::env(CORE_WIDTH)]} {
+  set core_width $::env(CORE_WIDTH)
+}
+if {[info exists ::env(CORE_HEIGHT)]} {
+  set core_height $::env(CORE_HEIGHT)
+}
 
 # Pad ring depth
 # Bond pads sit outside the pads, and the seal ring with its spacing takes 60 um at the

@@ -9,8 +9,11 @@ SHIFT_SDC ?= constraints/shift.sdc
 BIST_SDC ?= constraints/bist.sdc
 OPENROAD ?= openroad
 
+# A derivative's own outline and settings reach the steps as environment variables; each step's
+# default is release 1.0's value.
+LAYOUT_SETTINGS ?=
 LAYOUT_ENV = KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BIST_SDC=$(BIST_SDC) \
-  $(PNR_HOOKS)
+  $(PNR_HOOKS) $(LAYOUT_SETTINGS)
 
 # Inputs of each step
 CONSTRAINTS = $(FUNC_SDC) $(sort $(wildcard constraints/*.sdc))
@@ -25,12 +28,15 @@ FINAL_INPUTS = flow/common.tcl flow/eco.tcl flow/eco_edits.tcl $(PNR_HOOK_FILES)
 
 # A step runs again when the content of its inputs changes, not their dates, so that a
 # new checkout over an old build folder redoes only what changed. Each step's inputs
-# have a checksum file, which is rewritten only when the sums differ.
+# have a checksum file, which is rewritten only when the sums differ. The settings
+# follow the sums.
 STEP_SUMS = $(PNR_DIR)/sums
+STEP_FILE_SUMS = sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS)
+STEP_INPUT_SUMS = $(if $(LAYOUT_SETTINGS),{ $(STEP_FILE_SUMS); echo "settings $(LAYOUT_SETTINGS)"; },$(STEP_FILE_SUMS))
 $(STEP_SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) | cmp -s - $@ || \
-	  sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@
+	@$(STEP_INPUT_SUMS) | cmp -s - $@ || \
+	  $(STEP_INPUT_SUMS) > $@
 
 .PHONY: floorplan place cts groute routed finished final place-picture check-floorplan check-floorplan-case
 
@@ -68,9 +74,10 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/finished.odb $(STEP_SUMS)/final.sum
 	$(LAYOUT_ENV) $(PNR) -exit -log $(PNR_DIR)/eco.log flow/eco.tcl
 
 # The picture is drawn by the open tool from the placed DEF
-place-picture: runs/layout_place.png
-runs/layout_place.png: $(PNR_DIR)/place.odb flow/picture.tcl
-	mkdir -p runs
+PLACE_PICTURE ?= runs/layout_place.png
+place-picture: $(PLACE_PICTURE)
+$(PLACE_PICTURE): $(PNR_DIR)/place.odb flow/picture.tcl
+	mkdir -p $(@D)
 	KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(PNR_DIR)/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -exit flow/picture.tcl
 

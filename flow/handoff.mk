@@ -89,7 +89,7 @@ check-handoff-case:
 # Pin list
 # Generated from the final layout's DEF into doc/, where it is committed. The check generates it
 # again and compares, so it holds for the frozen layout, whose name heads the list.
-PIN_LIST := doc/pinlist.rst
+PIN_LIST ?= doc/pinlist.rst
 PIN_LIST_LAYOUT ?= $(HANDOFF_NAME)
 PIN_LIST_DEF ?= $(HANDOFF_DEF)
 PIN_LIST_INPUTS := scripts/pin_list.py doc/interface.rst $(KIT_DIR)/lef/sg13g2_io.lef \

@@ -156,3 +156,22 @@ to_ns = "power_to_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch, open while the launching clock is low, sits wherever a scan chain passes from one clock tree to another, and one open while the first flop's clock is high takes each scan input, so that scan_in changing at the clock edge at the pad is sampled a period later"
+
+# The outline of the eight-slot floorplan: the SRAM column and 72 rows above it set a 2,351 um core height,
+# 52% utilization of the area that the SRAMs and their halos leave sets a 1,855 um width, inside a 2,586 by
+# 3,085 um die
+[[goal]]
+figure = "die_width_um"
+max = 2586.0
+
+[[goal]]
+figure = "die_height_um"
+max = 3085.0
+
+[[goal]]
+figure = "core_width_um"
+max = 1855.3
+
+[[goal]]
+figure = "core_height_um"
+max = 2351.2
