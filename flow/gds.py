@@ -159,7 +159,9 @@ step(f"{cell_boxes.count()} cells, {rows.count()} rows")
 # The kit's script draws its seal ring PCell as wide as the die, with the EdgeSeal
 # boundary on the die's edge, and we copy its polygons flat into the top cell. Its two
 # notes on the TEXT layer are left out, since they are no net labels and one holds a
-# line break.
+# line break. The PCell lays its width along y and its height along x, so the die's
+# height goes in as the width: on a square die this changes nothing, and on the 2,586 by
+# 3,085 um derivative the ring came out turned by a quarter until it did.
 die = top.bbox()
 kit_klayout = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout")
 seal_script = os.path.join(kit_klayout, "tech", "scripts", "sealring.py")
@@ -168,7 +170,7 @@ if os.path.exists(seal_gds):
     os.remove(seal_gds)
 environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=kit_klayout)
 command = [args.klayout, "-n", "sg13g2", "-zz", "-r", seal_script,
-           "-rd", f"width={die.width() * dbu}", "-rd", f"height={die.height() * dbu}",
+           "-rd", f"width={die.height() * dbu}", "-rd", f"height={die.width() * dbu}",
            "-rd", f"output={seal_gds}"]
 result = subprocess.run(command, env=environment, capture_output=True, text=True)
 if result.returncode != 0 or not os.path.isfile(seal_gds):
