@@ -176,5 +176,25 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - SIGNOFF PASS for sdu_chip and SIGNOFF PASS for sdu_chip_eco; DRC (main rules), LVS clean in both
      - 55.9%, cell area 1.66 mm2, the same cells in both
      - 74,493 by the size check (ECO 74,360)
+   * - s8_floorplan
+     - bcdbfb9, derivative sdu_chip_s8, four outlines
+     - global route
+     - -0.21 (outline b) to -0.82
+     - -0.39 (outline b)
+     - +0.09 after repair
+     - 141 (outline b) to 580 tracks
+     - not run
+     - 52.2% placed, core 1,855 x 2,351 um (outline b)
+     - 81,254 (SLOTS 8)
+   * - s8_route_first
+     - f66e69c, derivative sdu_chip_s8
+     - GDS; sign-off timing, routing and electrical checks only
+     - met in every mode and corner, +0.008 ns (func and bist, slow)
+     - 0.00
+     - +0.101 (fast)
+     - 568 tracks at global route, 0 router violations
+     - not run
+     - 55.7% after repairs, cell area 1.81 mm2
+     - 81,169 by the size check
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
