@@ -67,6 +67,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
+   "+test=traffic",
    "+test=latency",
    "+test=merge",
    "+test=queue",

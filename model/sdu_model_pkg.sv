@@ -402,6 +402,7 @@ package sdu_model_pkg;
     int origin;
     bit crop;
     bit crop_unknown;
+    bit slot_unknown;
     bit doublet;
     bit oversize;
     longint moment[2][6];
@@ -424,6 +425,7 @@ package sdu_model_pkg;
       origin = start;
       crop = 1'b0;
       crop_unknown = 1'b0;
+      slot_unknown = 1'b0;
       doublet = 1'b0;
       oversize = 1'b0;
       area = 0;
@@ -455,6 +457,7 @@ package sdu_model_pkg;
     int group_size;
     bit may_drop;
     bit deferred;
+    bit slot_unknown;
     sdu_object source;
 
     function bit [7:0] header_byte(int index, int closure_stamp, int decision_stamp);
@@ -562,10 +565,16 @@ package sdu_model_pkg;
     // Frees closed and released slots one line late, against the specification; only for
     // showing that the bench's check of that rule fails
     bit broken_slot_free;
+    // Takes a new object's slot as unknown where it depends on when banks come free, rather than flagging the
+    // stimulus. Only for objects that close before their slot can matter again and whose records are matched
+    // without their slot.
+    bit slot_choice_open;
+    bit slot_choice_seen;
 
     function new(int slot_count, sdu_tree shared_tree);
       slots = slot_count;
       broken_slot_free = 1'b0;
+      slot_choice_open = 1'b0;
       tree = shared_tree;
       ignored_objects = 0;
       released_slots = 0;
@@ -665,6 +674,7 @@ package sdu_model_pkg;
       first_choice = -2;
       first_crop = 1'b0;
       crop_differs = 1'b0;
+      slot_choice_seen = 1'b0;
       for (int pattern = 0; pattern < (1 << unknown.size()); pattern++) begin
         for (int s = 0; s < slots; s++) begin
           free_now[s] = slot_known[s] == KNOWN_FREE;
@@ -692,7 +702,9 @@ package sdu_model_pkg;
           first_crop = choice_crop;
         end
         else begin
-          if (choice != first_choice)
+          if (choice != first_choice && slot_choice_open && choice >= 0 && first_choice >= 0)
+            slot_choice_seen = 1'b1;
+          else if (choice != first_choice)
             flag($sformatf("line %0d: the slot of a new object depends on timing (slot %0d or %0d)", line_number, first_choice,
                            choice));
           if (choice_crop != first_crop)
@@ -774,6 +786,7 @@ package sdu_model_pkg;
             object = new(slot, number, line.runs[r].x, line.runs[r].last());
             object.crop = crop;
             object.crop_unknown = crop_unknown;
+            object.slot_unknown = slot_choice_seen;
             if (!crop && !crop_unknown)
               crop_drops++;
             if (crop || crop_unknown) begin
@@ -890,6 +903,7 @@ package sdu_model_pkg;
       decision.oversize = object.oversize;
       decision.crop = object.crop;
       decision.crop_unknown = object.crop_unknown;
+      decision.slot_unknown = object.slot_unknown;
       decision.export_crop = object.crop;
       decision.area = int'(object.area);
       decision.height = object.height;
@@ -920,8 +934,11 @@ package sdu_model_pkg;
     int queue_overflows;
     int ambiguities;
     string ambiguity;
+    // A doublet in a fired entry also drives the waste output, as in the eight-slot derivative
+    bit doublet_waste;
 
     function new();
+      doublet_waste = 1'b0;
       late_decisions = 0;
       queue_overflows = 0;
       ambiguities = 0;
@@ -963,6 +980,11 @@ package sdu_model_pkg;
       entry_line.push_back(line_number);
       entry_fire_ns.push_back(fire_ns);
       return 0;
+    endfunction
+
+    // Outputs driven when an entry fires
+    function int fired_outputs(int mask, bit doublet);
+      return doublet && doublet_waste ? (mask | 8) : mask;
     endfunction
   endclass
 

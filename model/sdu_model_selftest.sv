@@ -408,6 +408,12 @@ module sdu_model_selftest;
     expect_value("after fires", scheduler.add(41, 9000.0, 5100.0, 5150.0, 0), 0);
     expect_value("late", scheduler.add(42, 9100.0, 5200.0, 5250.0, 1), 2);
     expect_value("scheduler ambiguity", scheduler.ambiguities, 0);
+    scheduler.doublet_waste = 1'b0;
+    expect_value("doublet apart from waste", scheduler.fired_outputs(4'b0110, 1'b1), 4'b0110);
+    scheduler.doublet_waste = 1'b1;
+    expect_value("plain entry outputs", scheduler.fired_outputs(4'b0110, 1'b0), 4'b0110);
+    expect_value("doublet adds waste", scheduler.fired_outputs(4'b0110, 1'b1), 4'b1110);
+    expect_value("doublet on waste", scheduler.fired_outputs(4'b1000, 1'b1), 4'b1000);
     expect_value("wrap distance", counter_distance(5, 24'hfffff0), 21);
     expect_value("wrap distance negative", counter_distance(24'hfffff0, 5), -21);
   endtask

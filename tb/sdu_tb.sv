@@ -13,6 +13,13 @@ module sdu_tb;
   localparam int DROP_PERIOD_START = 2750;
   localparam int FIRST_SLOT_WORDS = 46;
 
+  // The eight-slot derivative
+`ifdef SDU_S8
+  localparam int BUILT_SLOTS = 8;
+`else
+  localparam int BUILT_SLOTS = 6;
+`endif
+
   localparam int ADDRESS_ID = 16'h0000;
   localparam int ADDRESS_CONTROL = 16'h0001;
   localparam int ADDRESS_STATUS = 16'h0002;
@@ -113,7 +120,7 @@ module sdu_tb;
   bit started = 1'b0;
 
   // Model and what the bench knows of the chip's state
-  int slots = 8;
+  int slots = BUILT_SLOTS;
   sdu_tree tree;
   sdu_receiver receiver;
   sdu_labeler labeler;
@@ -138,6 +145,11 @@ module sdu_tb;
   int counter_read[COUNTERS];
   int closure_drops = 0;
   bit closure_drop_flagged = 1'b0;
+  // irq, with CLOSURE_DROP alone enabled, must stay low
+  bit closure_irq_watched = 1'b0;
+  bit closure_irq_reported = 1'b0;
+  // Records that may find the record queue full, each counted as one record drop when it never comes
+  bit records_may_drop = 1'b0;
   // Records whose contents the model cannot know are counted and checked for length alone
   bit records_unjudged = 1'b0;
   int unjudged_records = 0;
@@ -155,6 +167,12 @@ module sdu_tb;
   sdu_record assembling;
   bit east_previous_clock = 1'b0;
   bit [10:0] east_previous = '0;
+  // In test mode ebus_clk is clk, so every cycle carries a byte, and a record's bytes come every other cycle
+  bit east_every_cycle = 1'b0;
+  bit east_gaps_allowed = 1'b0;
+  // Records set aside for a case's own judgement
+  bit records_captured = 1'b0;
+  sdu_record captured[$];
   bit east_sop_seen = 1'b0;
   real east_sop_ns = 0.0;
   real last_record_eop_ns = -1.0e9;
@@ -188,6 +206,7 @@ module sdu_tb;
   bit pulse_level[4];
   bit pulse_long_reported[4];
   real early_rise[4][$];
+  int pulse_rises[4];
   real max_pulse_error = 0.0;
   int pulses_checked = 0;
   int fired_mask[$];
@@ -783,6 +802,8 @@ module sdu_tb;
         decision.may_drop = drop_train_index >= drop_train_keep;
         drop_train_index++;
       end
+      if (records_may_drop)
+        decision.may_drop = 1'b1;
       expected.push_back(decision);
       if (sort_enable && schedule_at_record) begin
         if (decision.group_size != 1)
@@ -806,6 +827,7 @@ module sdu_tb;
         end
       end
     end
+    mask = scheduler.fired_outputs(mask, doublet);
     if (mask != 0) begin
       for (int k = 0; k < 4; k++)
         if (mask[k])
@@ -898,7 +920,7 @@ module sdu_tb;
     if (current[10] && current[9] && !east_sop_seen)
       east_sop_ns = $realtime - period_ns / 2.0;
     east_sop_seen = current[10] && current[9];
-    if (clock && !east_previous_clock)
+    if ((clock && !east_previous_clock) || east_every_cycle)
       east_byte(east_previous);
     east_previous = current;
     east_previous_clock = clock;
@@ -911,6 +933,8 @@ module sdu_tb;
     valid = value[10];
     sop = value[9];
     eop = value[8];
+    if (!valid && east_gaps_allowed && !sop && !eop)
+      return;
     if (!valid) begin
       if (assembling != null) begin
         fail($sformatf("ebus_valid fell inside a record after %0d bytes", assembling.data.size()));
@@ -962,12 +986,33 @@ module sdu_tb;
         void'(observed.pop_front());
         continue;
       end
+      if (records_captured) begin
+        captured.push_back(record);
+        void'(observed.pop_front());
+        continue;
+      end
       found = -1;
       if (expected.size() > 0) begin
         head_line = expected[0].closing_line;
         for (int i = 0; i < expected.size() && expected[i].closing_line == head_line; i++)
-          if (expected[i].slot == record.slot() && found < 0)
+          if (record_fits(record, expected[i]) && found < 0)
             found = i;
+      end
+
+      // Records leave in closing order, so a record of a later line means that the earlier lines' missing
+      // records were dropped
+      if (found < 0 && expected.size() > 0 && expected[0].may_drop) begin
+        for (int i = 0; i < expected.size() && found < 0; i++)
+          if (record_fits(record, expected[i]))
+            found = i;
+        for (int i = found - 1; i >= 0; i--)
+          if (expected[i].closing_line != expected[found].closing_line && expected[i].may_drop) begin
+            expected.delete(i);
+            found--;
+            record_drops_seen++;
+          end
+        if (found >= 0 && expected[found].closing_line != expected[0].closing_line)
+          found = -1;
       end
       if (found < 0) begin
         if ($realtime < record.eop_ns + 150.0 * period_ns)
@@ -986,11 +1031,25 @@ module sdu_tb;
     end
   endfunction
 
+  // A record stands for a decision of its head line when its slot agrees, or, where the slot was free to choose,
+  // when every header byte that the model knows agrees
+  function automatic bit record_fits(sdu_record record, sdu_decision decision);
+    if (!decision.slot_unknown)
+      return decision.slot == record.slot();
+    if (record.data.size() < HEADER_BYTES)
+      return 1'b0;
+    foreach (record.data[i])
+      if (i < HEADER_BYTES && !(i inside {[1:7]}) && record.data[i] != decision.header_byte(i, 0, 0))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void compare_record(sdu_record record, sdu_decision decision);
     real queued;
     real programmed;
     int known;
     int result;
+    int mask;
     int length;
     int latency;
     int crop_errors;
@@ -1000,7 +1059,7 @@ module sdu_tb;
     if (record.data.size() != length)
       fail($sformatf("record of %0d bytes for %0s, expected %0d", record.data.size(), decision.describe(), length));
     for (int i = 0; i < HEADER_BYTES; i++)
-      if (!(i inside {[2:7]}) && record.data[i] != decision.header_byte(i, 0, 0))
+      if (!(i inside {[2:7]}) && !(i == 1 && decision.slot_unknown) && record.data[i] != decision.header_byte(i, 0, 0))
         fail($sformatf("header byte %0d is %02h, expected %02h: seen %0s, expected %0s", i, record.data[i],
                        decision.header_byte(i, 0, 0), record.describe(), decision.describe()));
     check_closure_stamp(record.closure_stamp(), decision.closing_end_ns, decision.closing_line);
@@ -1035,8 +1094,11 @@ module sdu_tb;
       if (scheduler.ambiguities != known)
         fail($sformatf("stimulus depends on timing: %0s", scheduler.ambiguity));
       if (result == 0) begin
-        expect_fire(decision.klass, programmed - period_ns, programmed, programmed, 1'b1);
-        fired_mask.push_back(1 << decision.klass);
+        mask = scheduler.fired_outputs(1 << decision.klass, decision.doublet);
+        for (int k = 0; k < 4; k++)
+          if (mask[k])
+            expect_fire(k, programmed - period_ns, programmed, programmed, 1'b1);
+        fired_mask.push_back(mask);
         fired_doublet.push_back(decision.doublet);
         fired_ns.push_back(programmed);
         fired_line.push_back(decision.closing_line);
@@ -1121,6 +1183,7 @@ module sdu_tb;
       void'(fire_regular[k].pop_front());
     end
     if (value && !pulse_level[k]) begin
+      pulse_rises[k]++;
       if (fire_low[k].size() > 0 && edge_ns > fire_low[k][0] + EPS && edge_ns <= fire_high[k][0] + EPS) begin
         if (fire_regular[k][0])
           note_pulse_error(fire_programmed[k][0], edge_ns);
@@ -1178,6 +1241,10 @@ module sdu_tb;
         match_records();
         for (int k = 0; k < 4; k++)
           pulse_step(k, sort_out[k]);
+        if (closure_irq_watched && irq === 1'b1 && !closure_irq_reported) begin
+          fail("irq rose with CLOSURE_DROP alone enabled: a closure was dropped");
+          closure_irq_reported = 1'b1;
+        end
       end
       else begin
         east_previous_clock = ebus_clk;
@@ -1350,10 +1417,8 @@ module sdu_tb;
     #(first_reset_ns - 2.0 * period_ns);
     release_reset();
     spi_read1(ADDRESS_ID, id);
-    if (id[31:8] != 24'h534401 || id[7:0] < 6 || id[7:0] > 10)
-      fail($sformatf("ID reads %08h", id));
-    else
-      slots = id[7:0];
+    if (id != 32'h53440100 + BUILT_SLOTS)
+      fail($sformatf("ID reads %08h, expected %08h", id, 32'h53440100 + BUILT_SLOTS));
     labeler = new(slots, tree);
     labeler.broken_slot_free = breaking("slot_free");
     labeler.window_early_ns = CROSSING_NS + period_ns;
@@ -1606,6 +1671,7 @@ module sdu_tb;
       fail("the workload lost lines or objects, or its stamps span too few lines, at one line per 64 cycles");
     $display("FIGURE power_from_ns %0.1f", power_from_ns);
     $display("FIGURE power_to_ns %0.1f", power_to_ns);
+    $display("FIGURE closure_drops %0d", counter_read[COUNT_CLOSURE_DROPS]);
     print_figure_decision();
   endtask
 
@@ -1686,6 +1752,7 @@ module sdu_tb;
                      matched_depth[$], latest_latency() - leaf_latency));
     note($sformatf("walk of one read %0d cycles from closure to decision, a forced waste leaf %0d cycles", leaf_latency,
                    latest_latency()));
+    short_walk_behind_long();
 
     // two cells that differ only in second moments above 2^24
     nodes.delete();
@@ -1727,6 +1794,49 @@ module sdu_tb;
     print_figure_decision();
   endtask
 
+  // Decisions leave in closing order (D2). SLOTS - 1 single-line cells close on one line and walk eight nodes,
+  // and the next line end closes one object whose walk is short: an oversize object, whose walk ends at the
+  // root, or a two-line cell that the root sends straight to a leaf. With two walkers the oversize object's walk
+  // starts while the last long one runs and ends first, and the two-node walk ends about when the long one does.
+  // Each decision must still reach the scheduler and the east bus after the long ones, and the pulses of both
+  // lines must fire at their own times.
+  task automatic short_walk_behind_long();
+    sdu_plan plan;
+    logic [47:0] nodes[$];
+    int first;
+    int short_class;
+    nodes.push_back(split(21, 2, 1, 8));
+    for (int n = 1; n < 7; n++)
+      nodes.push_back(split(21, 1000, n + 1, n + 1));
+    nodes.push_back(leaf(1));
+    nodes.push_back(leaf(2));
+    load_tree(nodes);
+    for (int kind = 0; kind < 2; kind++) begin
+      plan = new();
+      if (kind == 0)
+        plan.add_column(0, 67, 60, 2, 140);
+      else
+        plan.add_column(65, 2, 60, 2, 141);
+      for (int i = 0; i < slots - 1; i++)
+        plan.add_run(65, 1 + 8 * i, 1, 0, 142 + i);
+      void'(plan.at(68));
+      short_class = kind == 0 ? 3 : 2;
+      first = matched_line.size();
+      send_and_drain(plan, 64, 80000.0);
+      if (matched_line.size() != first + slots) begin
+        fail($sformatf("short walk behind long ones: %0d records, expected %0d", matched_line.size() - first, slots));
+        continue;
+      end
+      for (int i = first; i < matched_line.size(); i++)
+        if (matched_class[i] != (i == matched_line.size() - 1 ? short_class : 1) ||
+            matched_line[i] != matched_line[first] + (i == matched_line.size() - 1 ? 1 : 0))
+          fail($sformatf("short walk behind long ones: record %0d of the case is of line %0d with class %0d", i - first,
+                         matched_line[i], matched_class[i]));
+      note($sformatf("%0s behind %0d eight-node walks: decision %0d cycles after its closure stamp, the last long one %0d",
+                     kind == 0 ? "oversize object" : "two-node walk", slots - 1, matched_latency[$], matched_latency[$ - 1]));
+    end
+  endtask
+
   //==========================================================================================================
   // Joins, ignored objects, same-line closures, oversize: R3, R8, C3, C5
 
@@ -1737,6 +1847,9 @@ module sdu_tb;
     int extra;
     int tracked;
     int line_number;
+    int rises_before[4];
+    int outputs;
+    logic [31:0] fired;
     standard_setup(600, 1'b0, 800.0);
     nodes.push_back(split(20, 40, 1, 2));
     nodes.push_back(leaf(0));
@@ -1824,6 +1937,40 @@ module sdu_tb;
     load_tree(nodes);
 
     slot_reused_before_export();
+
+    // a doublet of class 1 and a plain cell of class 2 close on one line: outputs 1 and 2 fire together, and
+    // the waste output with them where a doublet drives it
+    nodes.delete();
+    nodes.push_back(split(20, 40, 1, 2));
+    nodes.push_back(leaf(2));
+    nodes.push_back(leaf(1));
+    load_tree(nodes);
+    plan = new();
+    for (int y = 0; y < 4; y++) begin
+      plan.add_run(y, 10, 3, y, 21);
+      plan.add_run(y, 20, 3, y, 22);
+    end
+    plan.add_run(4, 9, 5, 4, 21);
+    plan.add_run(4, 19, 5, 4, 22);
+    plan.add_run(5, 10, 13, 5, 21);
+    plan.add_run(6, 12, 9, 6, 21);
+    plan.add_run(7, 12, 9, 7, 21);
+    plan.add_column(2, 6, 40, 3, 23);
+    void'(plan.at(8));
+    rises_before = pulse_rises;
+    send_and_drain(plan, 64, 30000.0);
+    outputs = scheduler.fired_outputs(4'b0110, 1'b1);
+    for (int k = 0; k < 4; k++)
+      if (pulse_rises[k] - rises_before[k] != int'(outputs[k]))
+        fail($sformatf("doublet of class 1 beside a cell of class 2: sort_out[%0d] rose %0d times, expected %0d", k,
+                       pulse_rises[k] - rises_before[k], outputs[k]));
+    if (matched_class.size() < 2 || matched_class[$] + matched_class[$ - 1] != 3 || matched_class[$] == 0 ||
+        matched_class[$ - 1] == 0)
+      fail("doublet of class 1 beside a cell of class 2: records do not hold classes 1 and 2");
+    expect_last_fired("doublet beside a plain cell");
+    spi_read1(ADDRESS_LAST_FIRED, fired);
+    if (fired[4:0] !== {1'b1, 4'(outputs)})
+      fail($sformatf("doublet beside a plain cell: LAST_FIRED bits 4:0 read %b, expected %b", fired[4:0], {1'b1, 4'(outputs)}));
 
     check_counters(12'hfff);
     check_irq_status(7'h00, 7'h7f);
@@ -1938,7 +2085,7 @@ module sdu_tb;
     load_tree(nodes);
     for (int i = 0; i < slots; i++) begin
       column[0].push_back(1 + 8 * i);
-      column[1].push_back(3 + 10 * i);
+      column[1].push_back(3 + (64 / slots) * i);
     end
     plan = new();
     for (int g = 0; g < 2; g++)
@@ -2117,6 +2264,70 @@ module sdu_tb;
         fail($sformatf("bench: record queue round %0d: the 15th header was decided after the crop had left", round));
     end
     bank_free_bound_cycles = 0;
+  endtask
+
+  //==========================================================================================================
+  // Worst operating traffic (D1, D5): SLOTS single-line cells on every other line at the fastest line rate, so
+  // bursts of SLOTS closures 128 cycles apart, for the whole run. Every path reads eight nodes, and the cells of
+  // a burst share one width, whose area picks the class, so that each burst fires its own output. Records are
+  // headers alone, and those beyond the east bus rate are dropped and counted. New objects take whichever slot
+  // has its bank back from the last decisions, which the model cannot time, so records are matched without
+  // their slot.
+
+  task automatic test_traffic();
+    sdu_plan plan;
+    logic [47:0] nodes[$];
+    int bursts;
+    int pitch;
+    int width;
+    int base;
+    standard_setup(1, 1'b0, 700.0);
+    nodes.push_back(split(20, 3, 1, 2));
+    nodes.push_back(split(20, 2, 3, 4));
+    nodes.push_back(split(20, 4, 5, 6));
+    for (int k = 0; k < 4; k++)
+      nodes.push_back(split(21, 1000, 7 + 5 * k, 7 + 5 * k));
+    for (int k = 0; k < 4; k++) begin
+      base = 7 + 5 * k;
+      for (int n = 0; n < 4; n++)
+        nodes.push_back(split(21, 1000, base + n + 1, base + n + 1));
+      nodes.push_back(leaf(k));
+    end
+    load_tree(nodes);
+    spi_write1(ADDRESS_IRQ_STATUS, 32'hff);
+    spi_write1(ADDRESS_IRQ_ENABLE, 32'h80);
+    labeler.slot_choice_open = 1'b1;
+    records_may_drop = 1'b1;
+    closure_irq_watched = 1'b1;
+
+    plan = new();
+    pitch = 64 / slots;
+    bursts = 200;
+    for (int b = 0; b < bursts; b++) begin
+      width = 1 + b % 4;
+      for (int i = 0; i < slots; i++)
+        plan.add_run(2 * b, pitch * i + 1, width, 0, b + i);
+    end
+    void'(plan.at(2 * bursts));
+    send_and_drain(plan, 64, 400000.0);
+    closure_irq_watched = 1'b0;
+    if (late_lines != 0 || moved_lines != 0)
+      fail($sformatf("%0d lines left the driver late and %0d missed their 64-cycle END slot", late_lines, moved_lines));
+
+    // a record dropped whole counts no crop drop, and the model cannot tell which dropped records had a bank
+    check_counters(12'hfef);
+    check_irq_status({record_drops_seen > 0, 6'd0}, 7'h7f);
+    if (counter_read[COUNT_CROP_DROPS] > bursts * slots ||
+        counter_read[COUNT_CROP_DROPS] < bursts * slots - counter_read[COUNT_RECORD_DROPS])
+      fail($sformatf("worst traffic: CROP_DROPS reads %0d, expected %0d less at most the %0d dropped records",
+                     counter_read[COUNT_CROP_DROPS], bursts * slots, counter_read[COUNT_RECORD_DROPS]));
+    note($sformatf("%0d bursts of %0d closures: %0d decisions, %0d records dropped, %0d pulses checked", bursts, slots,
+                   counter_read[COUNT_DECISIONS], counter_read[COUNT_RECORD_DROPS], pulses_checked));
+    if (counter_read[COUNT_DECISIONS] != bursts * slots || breaking("traffic_decisions"))
+      fail($sformatf("worst traffic: %0d decisions of %0d closures", counter_read[COUNT_DECISIONS], bursts * slots));
+    $display("FIGURE closure_drops %0d", counter_read[COUNT_CLOSURE_DROPS]);
+    $display("FIGURE record_drops %0d", counter_read[COUNT_RECORD_DROPS]);
+    print_figure_decision();
   endtask
 
   //==========================================================================================================
@@ -2682,6 +2893,8 @@ module sdu_tb;
     if (readback[0] !== (leaf(1) & 48'hffffffff) || readback[1] !== (leaf(1) >> 32))
       fail($sformatf("tree node 0 reads %08h %08h during a walk", readback[1], readback[0]));
 
+    record_queue_in_test_mode();
+
     // registers read zero while the core is in reset
     assert_reset();
     spi_read1(ADDRESS_ID, value);
@@ -2692,6 +2905,83 @@ module sdu_tb;
     check_reset_values("after rst_n");
     check_tree_kept(16, "after rst_n");
     print_figure_decision();
+  endtask
+
+  // In test mode scan_en holds the clock gates open. The record queue's entries load only through their gates, so
+  // with scan_en high every entry takes the incoming record's value, and records that wait behind another then
+  // leave changed. A crop holds the east bus while six headers of different areas queue behind it. Once the
+  // first header is on the bus the chip goes into test mode for six cycles, with scan_en high in the middle two,
+  // and the records are captured as they come. Test mode is entered and left while clk and the divided east
+  // clock are low, so that no clock glitches, and in test mode the monitor takes a byte in every cycle.
+  task automatic record_queue_in_test_mode();
+    sdu_plan plan;
+    sdu_decision headers[$];
+    real base;
+    int first;
+    int changed;
+    set_control(1'b1, 1'b0, 1'b1);
+    plan = new();
+    plan.add_run(0, 40, 3, 0, 150);
+    for (int i = 0; i < 6; i++)
+      plan.add_run(11 + 3 * i, 10, 1 + i, 0, 151 + i);
+    void'(plan.at(30));
+    first = matched_line.size();
+    base = $realtime + 50.0;
+    bank_free_bound_cycles = 120;
+    west_plan(plan, base, 64);
+    wait_until_ns(base + (FIRST_SLOT_WORDS - 1) * pix_period_ns + 4.0 * 64.0 * period_ns);
+    set_control(1'b1, 1'b0, 1'b0);
+    wait_west_idle();
+    while (matched_line.size() == first)
+      @(posedge clk);
+    records_captured = 1'b1;
+    wait_cycles(30);
+    @(negedge clk);
+    while (ebus_clk !== 1'b0)
+      @(negedge clk);
+    #(0.1);
+    test_mode = 1'b1;
+    east_every_cycle = 1'b1;
+    east_gaps_allowed = 1'b1;
+    repeat (2) @(negedge clk);
+    #(0.1);
+    scan_en = 1'b1;
+    repeat (2) @(negedge clk);
+    #(0.1);
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+    #(0.1);
+    test_mode = 1'b0;
+    east_every_cycle = 1'b0;
+    wait_cycles(4);
+    east_gaps_allowed = 1'b0;
+    for (int i = 0; i < 2000 && captured.size() < 6; i++)
+      @(posedge clk);
+    records_captured = 1'b0;
+
+    // the model's headers, in order
+    while (expected.size() > 0)
+      headers.push_back(expected.pop_front());
+    drain(20000.0);
+    bank_free_bound_cycles = 0;
+    changed = 0;
+    if (captured.size() != 6 || headers.size() != 6) begin
+      fail($sformatf("record queue in test mode: %0d records captured and %0d decided, expected 6", captured.size(),
+                     headers.size()));
+    end
+    else begin
+      foreach (captured[i]) begin
+        if (captured[i].data.size() != HEADER_BYTES)
+          fail($sformatf("record queue in test mode: record %0d of %0d bytes", i, captured[i].data.size()));
+        else if (!record_fits(captured[i], headers[i]) || captured[i].data[8] != headers[i].header_byte(8, 0, 0) ||
+                 captured[i].data[9] != headers[i].header_byte(9, 0, 0))
+          changed++;
+      end
+      note($sformatf("record queue in test mode: %0d of 6 headers left changed", changed));
+      if (changed == 0 || breaking("queue_gates"))
+        fail("records that waited while scan_en was high in test mode left unchanged, so the record queue's clock gates did not open");
+    end
+    captured.delete();
   endtask
 
   //==========================================================================================================
@@ -2797,8 +3087,8 @@ module sdu_tb;
     for (int k = 0; k < 3; k++) begin
       words.delete();
       for (int i = 0; i < slots; i++) begin
-        words.push_back(header_word(1 + 10 * i, 1));
-        words.push_back(pixel_word(1 + 10 * i, 0, k));
+        words.push_back(header_word(1 + (64 / slots) * i, 1));
+        words.push_back(pixel_word(1 + (64 / slots) * i, 0, k));
       end
       words.push_back(16'h0000);
       west_line(words, $realtime + (2 * k + 1) * 64.0 * period_ns);
@@ -2955,6 +3245,7 @@ module sdu_tb;
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
+      "traffic": test_traffic();
       "latency": test_latency();
       "merge": test_merge();
       "queue": test_queue();
@@ -3007,6 +3298,9 @@ module sdu_tb;
     receiver.core_ns = period_ns;
     receiver.pixel_ns = pix_period_ns;
     scheduler = new();
+`ifdef SDU_S8
+    scheduler.doublet_waste = 1'b1;
+`endif
     random = new(32'(seed) * 32'd2654435761 + 32'd12345);
     labeler = new(slots, tree);
     started = 1'b1;
