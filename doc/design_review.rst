@@ -6,8 +6,9 @@ Before design work the architecture was checked against the requirements by work
 it. Each row below is a case that failed, with its severity, the fix now in the specification, and the test
 or run that covers it. Rows R1 to R15 come from the first review of the plan and rows C1 to C6 from the
 second. Row L1 was found later, when the bench ran the worst latency case with line starts on a 64-cycle
-grid. The run column names the testbench run (workload, latency, merge, queue, pulse, errors, resets,
-reset_sweep, registers, and bist with +sram_fault), or the flow check, that holds the case.
+grid. Rows D1 to D5 come from the review of the plan for the eight-slot derivative, sdu_chip_s8, and hold
+for it alone. The run column names the testbench run (workload, traffic, latency, merge, queue, pulse,
+errors, resets, reset_sweep, registers, and bist with +sram_fault), or the flow check, that holds the case.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -230,3 +231,73 @@ reset_sweep, registers, and bist with +sram_fault), or the flow check, that hold
        starts are listed as a known limitation in the specification.
      - The latency run's start-scheduled case, reported as a note (89 cycles) and not judged.
      - latency
+   * - D1
+     - serious
+     - Derivative at eight slots: eight single-line cells on lines 0 and 2, ENDs 64 cycles apart. The closing
+       folds hold the moment SRAMs for cycles 0 to 47, and at one feature set per 16 cycles the eighth
+       record is read back at cycle 144, after the second burst's folds have started at 128. The second
+       burst's eighth closure finds eight entries queued and is dropped.
+     - Two walkers share the tree SRAM on alternate cycles, a feature set may start as a walker copies the
+       last one (13 cycles a set), and readbacks may go between a line's closing folds. Every record of a
+       burst is read back by cycle 100 (specification, section Derivative sdu_chip_s8).
+     - The worst operating traffic without end, printing closure_drops and checking every decision and
+       pulse against the model, CLOSURE_DROPS and IRQ_STATUS at 0.
+     - traffic
+   * - D2
+     - serious
+     - Walker A walks line end n's last closure, eight levels. Walker B starts line end n + 2's first, an
+       oversize cell whose walk ends at the root, and finishes first. The scheduler merges only with its
+       newest entry, so A's decision joins line n + 2's entry and fires at least 64 cycles late, uncounted.
+     - Walks are claimed in closing order and a two-entry list releases their decisions in that order. A
+       short walk that ends first waits in its walker.
+     - A short walk ending before an earlier closure's long walk, checked against the model.
+     - latency
+   * - D3
+     - serious
+     - The derivative's column was planned from the six-slot plan's 60 and 80 um channels. With the 130 and
+       150 um channels as built it is 10 + 118.8 + 50 + 64.4 + 130 + 64.4 + 4 x 407.6 + 10 = 2,078 um
+       tall, above the released 1,946.7 um core, and the macro step stops.
+     - The core height follows from the column as built plus the rows above it, the width from 52%
+       utilization, then the die, the pad pitch and the sort outputs' clock branch.
+     - The floorplan check and its utilization figure on the derivative's placement.
+     - check-floorplan of sdu_chip_s8
+   * - D4
+     - serious
+     - A walker, feature or queue change written into the shared units changes the six-slot netlist, so the
+       released final DEF moves and the hand-off ECO's patches no longer apply with their context.
+     - Every derivative change is behind the define SDU_S8 in the derivative's own design description, and
+       the released design is not signed off again.
+     - The six-slot synthesized netlist against release 1.0's sha256 in CI, and both released DEFs in the
+       release run, each with a case that fails on a changed file.
+     - check-release-netlist, check-release-layouts
+   * - D5
+     - serious
+     - A header is 12 bytes at one byte per east_clk cycle, 24 core cycles, so eight records per 128 cycles
+       need 192. After a few bursts a third of the records are dropped, and a workload at that traffic
+       loses its line-rate figure.
+     - The specification states the bus rate. Records beyond it are dropped and counted in RECORD_DROPS,
+       the closure goal is judged on decisions and CLOSURE_DROPS, and line_cycles on a workload within
+       the bus rate.
+     - The worst-traffic run reports RECORD_DROPS and checks every decision and pulse.
+     - traffic
+   * - M1
+     - minor
+     - A mutant that inverts a crop bank's BIST clock survives the bench. In a zero-delay simulation of the
+       kit's SRAM model the BIST port samples on the rising edge of A_BIST_CLK. Inverted, it samples on the
+       falling edge of ``clk``, where the BIST controller's address, data and enables, launched on the rising
+       edge, are already stable, and the controller samples A_DOUT at the next rising edge, so every March
+       C- access reads and writes the same words with the same data.
+     - None in the design, which is not changed to remove a mutant. The lost half cycle would show in the
+       sign-off timing of mode bist on a netlist that carries it.
+     - No simulation at the ports can reach it. It stays listed as a survivor.
+     - mutants
+   * - M2
+     - minor
+     - A mutant that holds the tree SRAM's read enable high during writes survives. In the kit's SRAM model
+       a write with A_REN high also puts the written word on A_DOUT, and with A_REN low A_DOUT keeps the last
+       read word. The tree SRAM is written only by SPI tree writes and by BIST through its own port. After
+       an SPI write the engine loads its read register only on a read, and every walk starts with a root
+       read, so A_DOUT after a write is never used before a read replaces it.
+     - None in the design. The mutant is equivalent at every port.
+     - No test can reach it. It stays listed as a survivor.
+     - mutants
