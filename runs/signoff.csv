@@ -1,9 +1,11 @@
 name,figure,value
+sdu_chip,bench_closure_drops,0
 sdu_chip,bench_decision_cycles,60.66
 sdu_chip,bench_line_cycles,63.99
 sdu_chip,bench_power_from_ns,71772.4
 sdu_chip,bench_power_to_ns,92203.3
 sdu_chip,bench_pulse_error_cycles,0.962
+sdu_chip,bench_record_drops,119
 sdu_chip,cell_area_um2,1.65847e+06
 sdu_chip,core_area_um2,3.79653e+06
 sdu_chip,die_area_um2,7.18776e+06
@@ -17,11 +19,13 @@ sdu_chip,setup_slack_ns,0
 sdu_chip,synth_cells,74493
 sdu_chip,timed_endpoints,107501
 sdu_chip,wire_length_um,6.0078e+06
+sdu_chip_eco,bench_closure_drops,0
 sdu_chip_eco,bench_decision_cycles,60.66
 sdu_chip_eco,bench_line_cycles,63.99
 sdu_chip_eco,bench_power_from_ns,71772.4
 sdu_chip_eco,bench_power_to_ns,92203.3
 sdu_chip_eco,bench_pulse_error_cycles,0.962
+sdu_chip_eco,bench_record_drops,119
 sdu_chip_eco,cell_area_um2,1.65847e+06
 sdu_chip_eco,core_area_um2,3.79653e+06
 sdu_chip_eco,die_area_um2,7.18776e+06
