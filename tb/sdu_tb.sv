@@ -2268,8 +2268,9 @@ module sdu_tb;
 
   //==========================================================================================================
   // Worst operating traffic (D1, D5): SLOTS single-line cells on every other line at the fastest line rate, so
-  // bursts of SLOTS closures 128 cycles apart, for the whole run. Every path reads eight nodes, and the cells of
-  // a burst share one width, whose area picks the class, so that each burst fires its own output. Records are
+  // bursts of SLOTS closures 128 cycles apart, for the whole run. Every path reads eight nodes. The cells of a
+  // burst share one width, whose area picks a pair of classes, and Mxx of channel 0 picks one of the pair, so that
+  // a record read back from the moment ring with a wrong word changes its class. Records are
   // headers alone, and those beyond the east bus rate are dropped and counted. New objects take whichever slot
   // has its bank back from the last decisions, which the model cannot time, so records are matched without
   // their slot.
@@ -2286,12 +2287,12 @@ module sdu_tb;
     nodes.push_back(split(20, 2, 3, 4));
     nodes.push_back(split(20, 4, 5, 6));
     for (int k = 0; k < 4; k++)
-      nodes.push_back(split(21, 1000, 7 + 5 * k, 7 + 5 * k));
-    for (int k = 0; k < 4; k++) begin
+      nodes.push_back(split(3, 100000, 7 + 10 * k, 12 + 10 * k));
+    for (int k = 0; k < 8; k++) begin
       base = 7 + 5 * k;
       for (int n = 0; n < 4; n++)
         nodes.push_back(split(21, 1000, base + n + 1, base + n + 1));
-      nodes.push_back(leaf(k));
+      nodes.push_back(leaf((k / 2 + k % 2) % 4));
     end
     load_tree(nodes);
     spi_write1(ADDRESS_IRQ_STATUS, 32'hff);
@@ -2908,80 +2909,104 @@ module sdu_tb;
   endtask
 
   // In test mode scan_en holds the clock gates open. The record queue's entries load only through their gates, so
-  // with scan_en high every entry takes the incoming record's value, and records that wait behind another then
-  // leave changed. A crop holds the east bus while six headers of different areas queue behind it. Once the
-  // first header is on the bus the chip goes into test mode for six cycles, with scan_en high in the middle two,
-  // and the records are captured as they come. Test mode is entered and left while clk and the divided east
-  // clock are low, so that no clock glitches, and in test mode the monitor takes a byte in every cycle.
+  // with scan_en high every entry takes the incoming record's value, and records that wait then leave changed. A
+  // crop holds the east bus while 15 headers of different areas fill the queue behind it. Once the first header
+  // is on the bus the chip goes into test mode for six cycles, with scan_en high in the middle two, and the
+  // records are captured as they come, with sorting off. Each header that was still waiting must leave changed,
+  // but for the newest, which the entries may have taken again. A second round, eight records further round the
+  // queue, covers the entries that the first one leaves out. Test mode is entered and left while clk and the
+  // divided east clock are low, so that no clock glitches, and in test mode the monitor takes a byte in every
+  // cycle.
   task automatic record_queue_in_test_mode();
     sdu_plan plan;
     sdu_decision headers[$];
     real base;
+    real scan_ns;
     int first;
     int changed;
-    set_control(1'b1, 1'b0, 1'b1);
-    plan = new();
-    plan.add_run(0, 40, 3, 0, 150);
-    for (int i = 0; i < 6; i++)
-      plan.add_run(11 + 3 * i, 10, 1 + i, 0, 151 + i);
-    void'(plan.at(30));
-    first = matched_line.size();
-    base = $realtime + 50.0;
-    bank_free_bound_cycles = 120;
-    west_plan(plan, base, 64);
-    wait_until_ns(base + (FIRST_SLOT_WORDS - 1) * pix_period_ns + 4.0 * 64.0 * period_ns);
-    set_control(1'b1, 1'b0, 1'b0);
-    wait_west_idle();
-    while (matched_line.size() == first)
-      @(posedge clk);
-    records_captured = 1'b1;
-    wait_cycles(30);
-    @(negedge clk);
-    while (ebus_clk !== 1'b0)
+    int unchanged;
+    for (int round = 0; round < 2; round++) begin
+      set_control(1'b0, 1'b0, 1'b1);
+      plan = new();
+      plan.add_run(0, 40, 3, 0, 150 + round);
+      for (int i = 0; i < 15; i++)
+        plan.add_run(11 + 3 * i, 10, 1 + i, 0, 160 + i);
+      void'(plan.at(57));
+      first = matched_line.size();
+      base = $realtime + 50.0;
+      bank_free_bound_cycles = 120;
+      west_plan(plan, base, 64);
+      wait_until_ns(base + (FIRST_SLOT_WORDS - 1) * pix_period_ns + 4.0 * 64.0 * period_ns);
+      set_control(1'b0, 1'b0, 1'b0);
+      wait_west_idle();
+      while (matched_line.size() == first)
+        @(posedge clk);
+      records_captured = 1'b1;
+      wait_cycles(4);
       @(negedge clk);
-    #(0.1);
-    test_mode = 1'b1;
-    east_every_cycle = 1'b1;
-    east_gaps_allowed = 1'b1;
-    repeat (2) @(negedge clk);
-    #(0.1);
-    scan_en = 1'b1;
-    repeat (2) @(negedge clk);
-    #(0.1);
-    scan_en = 1'b0;
-    repeat (2) @(negedge clk);
-    #(0.1);
-    test_mode = 1'b0;
-    east_every_cycle = 1'b0;
-    wait_cycles(4);
-    east_gaps_allowed = 1'b0;
-    for (int i = 0; i < 2000 && captured.size() < 6; i++)
-      @(posedge clk);
-    records_captured = 1'b0;
+      while (ebus_clk !== 1'b0)
+        @(negedge clk);
+      #(0.1);
+      test_mode = 1'b1;
+      east_every_cycle = 1'b1;
+      east_gaps_allowed = 1'b1;
+      repeat (2) @(negedge clk);
+      #(0.1);
+      scan_en = 1'b1;
+      scan_ns = $realtime;
+      repeat (2) @(negedge clk);
+      #(0.1);
+      scan_en = 1'b0;
+      repeat (2) @(negedge clk);
+      #(0.1);
+      test_mode = 1'b0;
+      east_every_cycle = 1'b0;
+      wait_cycles(4);
+      east_gaps_allowed = 1'b0;
+      for (int i = 0; i < 2000 && captured.size() < 15; i++)
+        @(posedge clk);
+      records_captured = 1'b0;
 
-    // the model's headers, in order
-    while (expected.size() > 0)
-      headers.push_back(expected.pop_front());
-    drain(20000.0);
-    bank_free_bound_cycles = 0;
-    changed = 0;
-    if (captured.size() != 6 || headers.size() != 6) begin
-      fail($sformatf("record queue in test mode: %0d records captured and %0d decided, expected 6", captured.size(),
-                     headers.size()));
-    end
-    else begin
-      foreach (captured[i]) begin
-        if (captured[i].data.size() != HEADER_BYTES)
-          fail($sformatf("record queue in test mode: record %0d of %0d bytes", i, captured[i].data.size()));
-        else if (!record_fits(captured[i], headers[i]) || captured[i].data[8] != headers[i].header_byte(8, 0, 0) ||
-                 captured[i].data[9] != headers[i].header_byte(9, 0, 0))
-          changed++;
+      // the model's headers, in order
+      headers.delete();
+      while (expected.size() > 0)
+        headers.push_back(expected.pop_front());
+      drain(20000.0);
+      bank_free_bound_cycles = 0;
+      changed = 0;
+      unchanged = 0;
+      if (captured.size() != 15 || headers.size() != 15) begin
+        fail($sformatf("record queue in test mode: %0d records captured and %0d decided, expected 15", captured.size(),
+                       headers.size()));
       end
-      note($sformatf("record queue in test mode: %0d of 6 headers left changed", changed));
-      if (changed == 0 || breaking("queue_gates"))
-        fail("records that waited while scan_en was high in test mode left unchanged, so the record queue's clock gates did not open");
+      else begin
+        foreach (captured[i]) begin
+          if (captured[i].data.size() != HEADER_BYTES)
+            fail($sformatf("record queue in test mode: record %0d of %0d bytes", i, captured[i].data.size()));
+          else if (!record_fits(captured[i], headers[i]) || captured[i].data[8] != headers[i].header_byte(8, 0, 0) ||
+                   captured[i].data[9] != headers[i].header_byte(9, 0, 0))
+            changed++;
+          else if (captured[i].sop_ns > scan_ns && i < 14)
+            unchanged++;
+        end
+        note($sformatf("record queue in test mode, round %0d: %0d of 15 headers left changed, %0d that waited unchanged",
+                       round, changed, unchanged));
+        if (unchanged != 0 || changed == 0 || breaking("queue_gates"))
+          fail($sformatf("%0d records that waited while scan_en was high in test mode left unchanged: their gates did not open",
+                         unchanged));
+      end
+      captured.delete();
+
+      // eight headers move the next round's crop eight entries on
+      if (round == 0) begin
+        plan = new();
+        for (int i = 0; i < 8; i++)
+          plan.add_run(2 * i, 10, 1 + i, 0, 170 + i);
+        void'(plan.at(16));
+        send_and_drain(plan, 64, 40000.0);
+      end
     end
-    captured.delete();
+    set_control(1'b1, 1'b0, 1'b0);
   endtask
 
   //==========================================================================================================
