@@ -86,3 +86,16 @@ check-release-layouts-case:
 	$(call release_case,eco_def_missing,$(RELEASE_ECO_DEF_KEY),$(RELEASE_CASE_DIR)/layouts/missing_eco.def,.* is missing); \
 	rm -f $(RELEASE_CASE_DIR)/layouts/changed.def $(RELEASE_CASE_DIR)/layouts/changed_eco.def; \
 	exit $$failed
+
+# Release 1.1, from a clean checkout: release 1.0's two layouts built again from the current sources and
+# compared with their sha256 (and the comparison's case), then the derivative's whole sign-off run with
+# --release and every own script with its case target. Each part runs even when an earlier one failed.
+.PHONY: release-s8
+release-s8:
+	@failed=0; \
+	$(MAKE) --no-print-directory PRODUCT=sdu_chip handoff-eco-layout || failed=1; \
+	$(MAKE) --no-print-directory PRODUCT=sdu_chip check-release-layouts || failed=1; \
+	$(MAKE) --no-print-directory PRODUCT=sdu_chip check-release-layouts-case || failed=1; \
+	$(MAKE) --no-print-directory signoff-s8 SIGNOFF_FLAGS=--release || failed=1; \
+	echo "release-s8: $$([ $$failed = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$failed
