@@ -301,3 +301,13 @@ errors, resets, reset_sweep, registers, and bist with +sram_fault), or the flow 
      - None in the design. The mutant is equivalent at every port.
      - No test can reach it. It stays listed as a survivor.
      - mutants
+   * - M3
+     - minor
+     - A mutant that holds the test enable of a record queue entry's clock gate low survived the bench,
+       which entered test mode with scan_en high only while six records waited, so that entry 6 was never
+       loaded with scan_en high.
+     - None in the design. The ``registers`` run queues 15 headers behind a crop on the bus, in two rounds
+       eight entries apart, enters test mode with scan_en high for two cycles, and checks that every
+       header that waited leaves changed.
+     - Caught in both products by the function checks of commit 5e4578b.
+     - registers, mutants

@@ -449,6 +449,6 @@ with its figure and the run that gave it.
      - 470 of 44,156 compare points (467 in the ECO layout) rest on random simulation
      - sign-off rtl check of the release run
    * - Mutant survivors
-     - cycle counter bit 23 (2^23 cycles), a clock gate's test enable, a crop bank's BIST clock and the
-       tree SRAM's read enable during writes, each out of reach of the bench for the reason the README gives
+     - cycle counter bit 23 (2^23 cycles), a crop bank's BIST clock and the tree SRAM's read enable
+       during writes, each out of reach of the bench for the reason the README gives
      - sign-off mutants check
