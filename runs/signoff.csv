@@ -5,7 +5,7 @@ sdu_chip,bench_line_cycles,63.99
 sdu_chip,bench_power_from_ns,71772.4
 sdu_chip,bench_power_to_ns,92203.3
 sdu_chip,bench_pulse_error_cycles,0.962
-sdu_chip,bench_record_drops,119
+sdu_chip,bench_record_drops,120
 sdu_chip,cell_area_um2,1.65847e+06
 sdu_chip,core_area_um2,3.79653e+06
 sdu_chip,die_area_um2,7.18776e+06
@@ -25,7 +25,7 @@ sdu_chip_eco,bench_line_cycles,63.99
 sdu_chip_eco,bench_power_from_ns,71772.4
 sdu_chip_eco,bench_power_to_ns,92203.3
 sdu_chip_eco,bench_pulse_error_cycles,0.962
-sdu_chip_eco,bench_record_drops,119
+sdu_chip_eco,bench_record_drops,120
 sdu_chip_eco,cell_area_um2,1.65847e+06
 sdu_chip_eco,core_area_um2,3.79653e+06
 sdu_chip_eco,die_area_um2,7.18776e+06
