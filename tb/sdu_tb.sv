@@ -159,6 +159,8 @@ module sdu_tb;
   real reset_release_ns = 0.0;
   bit core_in_reset = 1'b1;
   bit outputs_checked = 1'b0;
+  // Whether the chip under test has scan chains, as the registers run's scan probe found
+  bit scan_chains = 1'b0;
   string broken_check = "";
 
   // Records
@@ -2787,6 +2789,7 @@ module sdu_tb;
     logic [47:0] nodes[$];
     logic [47:0] node;
     int unmapped[$];
+    probe_scan_chains();
     check_reset_values("after power-on");
     expect_register(ADDRESS_DROP_PERIOD, DROP_PERIOD_START, 32'hffffffff, "DROP_PERIOD before two drop_phase edges");
     expect_register(ADDRESS_STATUS, 32'h00, 32'h7f, "STATUS after reset");
@@ -2917,6 +2920,55 @@ module sdu_tb;
   // queue, covers the entries that the first one leaves out. Test mode is entered and left while clk and the
   // divided east clock are low, so that no clock glitches, and in test mode the monitor takes a byte in every
   // cycle.
+  // Scan probe. The RTL ties scan_out low, while in a scan-inserted netlist scan_en makes every flop shift, so
+  // that the record queue case below would see the whole state scrambled, not its clock gates opened. In test
+  // mode with scan_en high and ones on scan_in for longer than any chain, a netlist with chains shows them at
+  // scan_out, and must show ones on all four at the end. The outputs and the model are not judged meanwhile, and
+  // the chip is then reset as at power-up, so that the run goes on as from power-up on either kind of netlist.
+  localparam int SCAN_PROBE_CYCLES = 8000;
+
+  task automatic probe_scan_chains();
+    bit moved;
+    moved = 1'b0;
+    outputs_checked = 1'b0;
+    core_in_reset = 1'b1;
+    @(negedge clk);
+    while (ebus_clk !== 1'b0)
+      @(negedge clk);
+    #(0.1);
+    test_mode = 1'b1;
+    scan_in = breaking("scan_probe") ? 4'b0000 : 4'b1111;
+    @(negedge clk);
+    #(0.1);
+    scan_en = 1'b1;
+    for (int i = 0; i < SCAN_PROBE_CYCLES; i++) begin
+      @(negedge clk);
+      if (scan_out !== 4'b0000)
+        moved = 1'b1;
+    end
+    if (moved && scan_out !== 4'b1111)
+      fail($sformatf("scan probe: scan_out is %b after %0d cycles of ones on scan_in in test mode with scan_en high",
+                     scan_out, SCAN_PROBE_CYCLES));
+    scan_chains = moved;
+    note($sformatf("scan probe: %0s", moved ? "scan_out moved, so the chip has scan chains" :
+                   "scan_out stayed low, so the chip has no scan chains"));
+    #(0.1);
+    scan_en = 1'b0;
+    scan_in = 4'b0000;
+    @(negedge clk);
+    #(0.1);
+    test_mode = 1'b0;
+    assert_reset();
+    #(first_reset_ns);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    assert_reset();
+    #(2.0 * period_ns);
+    outputs_checked = 1'b1;
+    #(first_reset_ns - 2.0 * period_ns);
+    release_reset();
+  endtask
+
   task automatic record_queue_in_test_mode();
     sdu_plan plan;
     sdu_decision headers[$];
@@ -2925,6 +2977,10 @@ module sdu_tb;
     int first;
     int changed;
     int unchanged;
+    if (scan_chains) begin
+      note("record queue in test mode: not run, since scan_en shifts every flop of this netlist's scan chains");
+      return;
+    end
     for (int round = 0; round < 2; round++) begin
       set_control(1'b0, 1'b0, 1'b1);
       plan = new();
