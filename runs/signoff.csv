@@ -39,3 +39,23 @@ sdu_chip_eco,setup_slack_ns,0
 sdu_chip_eco,synth_cells,74360
 sdu_chip_eco,timed_endpoints,107501
 sdu_chip_eco,wire_length_um,6.00813e+06
+sdu_chip_s8,bench_closure_drops,0
+sdu_chip_s8,bench_decision_cycles,64.66
+sdu_chip_s8,bench_line_cycles,64
+sdu_chip_s8,bench_power_from_ns,74092.4
+sdu_chip_s8,bench_power_to_ns,93603.3
+sdu_chip_s8,bench_pulse_error_cycles,0.962
+sdu_chip_s8,bench_record_drops,519
+sdu_chip_s8,cell_area_um2,1.80972e+06
+sdu_chip_s8,core_area_um2,4.36187e+06
+sdu_chip_s8,die_area_um2,7.97781e+06
+sdu_chip_s8,excepted_endpoints,6654
+sdu_chip_s8,exceptions,25
+sdu_chip_s8,hold_slack_ns,0.100896
+sdu_chip_s8,max_delays_ns,8
+sdu_chip_s8,period_ns,7.2727
+sdu_chip_s8,power_mw,141.795
+sdu_chip_s8,setup_slack_ns,0
+sdu_chip_s8,synth_cells,81169
+sdu_chip_s8,timed_endpoints,120470
+sdu_chip_s8,wire_length_um,6.94123e+06
