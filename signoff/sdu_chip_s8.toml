@@ -2,8 +2,7 @@
 include = "signoff/sdu_chip_s8.limits.toml"
 design = "designs/sdu_chip_s8.json"
 # The layout extraction for LVS of the 2.6 by 3.1 mm die ran past its 60-minute time-out in the release run
-# of 384d3c2 while other jobs shared the machine, and took about 40 minutes alone, so every time-out is given
-# five times its base
+# of 384d3c2, while other jobs shared the machine, so every time-out is given five times its base
 patience = 5
 
 # The layout under judgement; -D layout=build/pnr/groute judges an earlier stage's database
