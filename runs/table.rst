@@ -196,5 +196,35 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - not run
      - 55.7% after repairs, cell area 1.81 mm2
      - 81,169 by the size check
+   * - s8_correlation
+     - f66e69c's layout, derivative
+     - layout steps' timing against sign-off's
+     - steps minus sign-off -0.086 to +0.079 (setup, slow)
+     - not run
+     - steps up to 0.134 better (fast)
+     - not run
+     - not run
+     - as s8_route_first
+     - as s8_route_first
+   * - s8_signoff_record
+     - a9c6247, derivative, the layout of f66e69c
+     - whole sign-off run with --record, own scripts and cases
+     - met in every mode and corner, +0.008 ns (func and bist, slow)
+     - 0.00
+     - +0.101 (fast)
+     - 0 router violations
+     - SIGNOFF FAIL on gatesim alone (registers run on the final netlist); DRC with extra rules, LVS clean
+     - 55.7% after repairs, cell area 1.81 mm2
+     - 81,169 by the size check
+   * - release_1_1_first
+     - 384d3c2, derivative, rebuilt from a clean checkout
+     - make release-s8: release 1.0's DEF hashes, whole sign-off run with --release, own scripts
+     - met in every mode and corner, +0.008 ns (func and bist, slow)
+     - 0.00
+     - +0.101 (fast)
+     - 0 router violations
+     - SIGNOFF FAIL on lvs alone (extraction time-out); DRC (main rules) clean; 1.0 DEFs 1aefa161, 58032bd5
+     - 55.7% after repairs, cell area 1.81 mm2
+     - 81,169 by the size check
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
