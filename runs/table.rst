@@ -226,5 +226,15 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - SIGNOFF FAIL on lvs alone (extraction time-out); DRC (main rules) clean; 1.0 DEFs 1aefa161, 58032bd5
      - 55.7% after repairs, cell area 1.81 mm2
      - 81,169 by the size check
+   * - release_1_1
+     - d7c36f5, derivative, the layouts of release_1_1_first in the same clone
+     - make release-s8: release 1.0's DEF hashes, whole sign-off run with --release, own scripts
+     - met in every mode and corner, +0.008 ns (func and bist, slow)
+     - 0.00
+     - +0.101 (fast)
+     - 0 router violations
+     - SIGNOFF PASS sdu_chip_s8, release 1.1; DRC (main rules), LVS 27 of 27 clean; 1.0 DEFs 1aefa161, 58032bd5
+     - 55.7% after repairs, cell area 1.81 mm2
+     - 81,169 by the size check
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
