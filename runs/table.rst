@@ -236,5 +236,15 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - SIGNOFF PASS sdu_chip_s8, release 1.1; DRC (main rules), LVS 27 of 27 clean; 1.0 DEFs 1aefa161, 58032bd5
      - 55.7% after repairs, cell area 1.81 mm2
      - 81,169 by the size check
+   * - s8_signoff_record2
+     - 20dc8a4, derivative, the layout of release_1_1
+     - whole sign-off run with --record, own scripts and cases
+     - met in every mode and corner, +0.008 ns (func and bist, slow)
+     - 0.00
+     - +0.101 (fast)
+     - 0 router violations
+     - SIGNOFF PASS sdu_chip_s8; DRC with extra rules, LVS 27 of 27 clean
+     - 55.7% after repairs, cell area 1.81 mm2
+     - 81,169 by the size check
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
