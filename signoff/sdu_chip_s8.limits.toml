@@ -141,3 +141,9 @@ max = 1
 [[goal]]
 figure = "bench_max_closure_drops"
 max = 0
+
+# Outline of release 1.1: a 1,855.2 by 2,351.2 um core for 52% utilization of the area that the SRAMs and their
+# halos leave, inside a 2,586 by 3,085 um die that the core sets. A later outline may only be smaller.
+[[goal]]
+figure = "die_area_um2"
+max = 7977810
