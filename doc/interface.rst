@@ -240,7 +240,7 @@ The receiver checks each line before the FIFO and publishes only whole lines. A 
    * - 16'h0000 in pixel position, a word among the skipped pixels of a malformed run included
      - it is an END. It ends the line, the line is dropped as a framing error, and LOST_LINES counts one.
        The next word starts a new line.
-   * - a 67th word without END
+   * - a 67th word, the skipped words of malformed runs and the END included
      - the line is dropped, words are discarded through the next END, and LOST_LINES counts one
    * - a word that does not fit in the FIFO (see Line FIFO)
      - the line is dropped, and LOST_LINES counts one. A refused END ends its line, and the next word starts
@@ -301,7 +301,8 @@ Crops and Tree engine. Seen from outside they give the following.
 * Each object that closes gives one decision. Its closing line is the first line without a run of it, and
   its closure stamp is that line's stamp.
 * Two objects that join give one decision, of the surviving slot (the lower index), with the doublet flag
-  set. The absorbed slot gives nothing and RELEASED_SLOTS counts one.
+  set. The absorbed slot gives nothing and RELEASED_SLOTS counts one. The survivor's record holds its own
+  lines and, from the merge on, the runs of both. The absorbed object's earlier lines are dropped.
 * An object that touches an object ignored for want of a slot is also flagged doublet.
 * An object that reaches its 65th line is oversize. Its decision is waste, with the oversize flag set.
 * A tree walk that reaches depth 8 without a leaf gives waste, with the depth flag set.
@@ -359,14 +360,17 @@ as zero. Other rows hold all pixels in the window as emitted, background as zero
 objects included.
 
 A record has a crop when its object opened with a free bank and EXPORT_ENABLE is 1 when the record is
-queued. Otherwise the record is a header alone, CROP_DROPS counts one, and the bank is freed at once. The
-header's bit 7 tells the board which case it has. Both the crop and the origin in byte 11 are those of the
-object that closed. A new object that has taken the slot since the closure, with or without a bank, and
-even one that has closed in turn, changes neither. The specification, section Crops, gives an example.
+queued. Otherwise the record is a header alone and its bank, if it has one, is freed at once. CROP_DROPS
+counts an object without a bank once, when it opens, and a record with a bank that is queued while
+EXPORT_ENABLE is 0. The header's bit 7 tells the board which case it has. Both the crop and the origin in
+byte 11 are those of the object that closed. A new object that has taken the slot since the closure, with or
+without a bank, and even one that has closed in turn, changes neither. The specification, section Crops,
+gives an example.
 
-When the bus is idle, the first header byte appears on ``ebus_data`` within 5 cycles of the decision. Up to
-16 records wait in a queue. A record that finds the queue full is dropped whole, RECORD_DROPS counts one,
-IRQ_STATUS.RECORD_DROP sets, and its bank is freed. Its sort pulse is not affected.
+When the bus is idle, the first header byte appears on ``ebus_data`` within 5 cycles of the decision. The
+record queue holds 16 records, the one being sent included. A record that finds the queue full is dropped
+whole, RECORD_DROPS counts one, IRQ_STATUS.RECORD_DROP sets, and its bank is freed. Its sort pulse is not
+affected.
 
 
 Sort outputs
@@ -381,9 +385,9 @@ simulation the rising edge of the pulse lies in (t_prog - T, t_prog]. The window
 specification, section Sort pulse timing.
 
 DROP_DELAY is clamped to at least 32 x SLOTS + 64 cycles (256 at six slots). Arithmetic is on a 24-bit
-wrapping counter, and compares are wrap-safe. A compare on a signed 24-bit difference can only order
-times less than 2^23 cycles apart, so DROP_DELAY must stay below 2^23 (8,388,608 cycles, 61 ms). A larger
-value makes all decisions late.
+wrapping counter, and compares are wrap-safe. A compare on a signed 24-bit difference can only order times
+less than 2^23 cycles apart, so DROP_DELAY must stay below 2^23 (8,388,608 cycles, 61 ms). What a larger
+value does is not specified.
 
 Rules
 -----
@@ -613,7 +617,7 @@ cycle as an event leaves the counter at 0 or 1, and either is correct.
      - slots absorbed by a merge and released without a decision
    * - 0x0014
      - CROP_DROPS
-     - objects whose crop was not sent, for want of a bank or with EXPORT_ENABLE at 0
+     - objects whose crop was not sent, counted as section East bus says
    * - 0x0015
      - RECORD_DROPS
      - records that found the record queue full
@@ -681,12 +685,12 @@ delays the next walk by a few cycles. While BIST runs, tree reads return 0 and t
 Memory BIST
 ===========
 
-Writing CONTROL.BIST_START = 1 starts March C- over all SRAMs through their BIST ports, at ``clk``. The start
-is accepted only while CONTROL.PIXEL_RESET is 1, which may be set by the same write, and STATUS.TREE_BUSY
-is 0. An accepted start clears
-BIST_DONE, BIST_FAIL and BIST_REFUSED and sets BIST_BUSY. A refused start sets BIST_REFUSED and changes
-nothing else. A start while BIST_BUSY is 1 is refused in the same way, so it sets BIST_REFUSED and the
-run in progress goes on.
+Writing CONTROL.BIST_START = 1 starts March C- over all SRAMs through their BIST ports, at ``clk``. The
+start is accepted only while CONTROL.PIXEL_RESET is 1, which may be set by the same write, and
+STATUS.TREE_BUSY is 0. An accepted start clears BIST_DONE, BIST_FAIL and BIST_REFUSED and sets BIST_BUSY. A
+refused start sets BIST_REFUSED and changes nothing else in BIST. The other CONTROL fields of the same write
+are written as usual. A start while BIST_BUSY is 1 is refused in the same way, so it sets BIST_REFUSED and
+the run in progress goes on.
 
 At the end BIST_BUSY falls, BIST_DONE and IRQ_STATUS.BIST_DONE set, and BIST_RESULT and BIST_FAIL show the
 result. The run takes at most about 19,200 cycles (140 us) at six slots and 30,000 at ten. It overwrites

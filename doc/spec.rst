@@ -387,7 +387,8 @@ to x = b touches a previous run from c to d when a <= d + 1 and c <= b + 1.
 
 When a later run in a line merges slots, the labels of earlier runs in the same line are rewritten to the
 survivor, so the emitter sees final labels. An ignored object is counted once and never opens a slot
-partway down the cell.
+partway down the cell. The bank test is made when the run is labeled, within the labeling time of its
+line, so a bank freed in that time may serve the line or the next.
 
 A slot with no run in a finished line closes. Its closing line is that line, and its closure stamp is that
 line's stamp. An absorbed slot is released when its last line (the one before the merge) has been emitted.
@@ -395,9 +396,9 @@ It gets no decision, no pulse and no export, its bank is freed at once, and one 
 doublet gives one decision, carried by the survivor with its doublet flag set. A slot that closes on line
 L can take a new object from line L + 1, and a slot absorbed by a merge on line M from line M + 1.
 
-An object becomes oversize when it reaches its 65th line. Its moments stop accumulating with the first 64
-lines kept, one oversize object is counted, and its decision is forced to waste at closure. Without this
-limit the y moments would overflow their widths, as the next section shows.
+An object becomes oversize when it reaches its 65th line. Its moments and area stop accumulating with the
+first 64 lines kept, one oversize object is counted, and its decision is forced to waste at closure. Without
+this limit the y moments would overflow their widths, as the next section shows.
 
 The emitter sends each labeled line as 64 consecutive cycles for x = 0 to 63. Background cycles carry data
 0 and the label 4'hF, and pixels of ignored runs carry 4'hF with their real data. The emitter ends line L
@@ -525,11 +526,12 @@ reaches every bank, with its own address and enable per bank. Where windows over
 written to several banks in one cycle. A bank holds all pixels in its window as emitted, other objects
 included.
 
-A bank is busy from its object's opening until its crop has been sent or the object has been released.
-Sorting does not wait for the export. An object that opens with no free bank is sorted without a crop and the
-drop is counted. Each decision produces one record on the east bus, a header alone or a header and its
-crop of 2,048 bytes. A crop takes 4,096 cycles to send at one byte per ``east_clk`` period, so the export
-is best effort and the record queue holds 16 records.
+A bank is busy from its object's opening until its crop has been sent or the object has been released, and
+is free again from the cycle in which the record's last byte (``ebus_eop``) is launched. Sorting does not
+wait for the export. An object that opens with no free bank is sorted without a crop and the drop is
+counted. Each decision produces one record on the east bus, a header alone or a header and its crop of 2,048
+bytes. A crop takes 4,096 cycles to send at one byte per ``east_clk`` period, so the export is best effort
+and the record queue holds 16 records.
 
 The origin and the crop flag (whether the object opened with a bank) are taken when the object opens, and they
 travel with its closure through the closure queue and the tree engine to its record. A record therefore
@@ -1003,8 +1005,8 @@ the 2,061 um between the corners (see Floorplan).
    * - north (west to east)
      - VDD, ``spi_csn``, ``spi_sclk``, IOVSS, ``spi_mosi``, ``spi_miso``, IOVDD, ``irq``, VSS
    * - south (west to east)
-     - ``scan_in[0]``, ``scan_in[1]``, VSS, ``scan_in[2]``, ``scan_in[3]``, ``test_mode``, VDD, ``clk``, VSS,
-       ``rst_n``, ``scan_en``, ``scan_out[0]``, ``scan_out[1]``, VDD, ``scan_out[2]``, ``scan_out[3]``
+     - ``scan_in[0]``, ``scan_in[1]``, VSS, ``scan_in[2]``, ``scan_in[3]``, ``test_mode``, VDD, ``rst_n``,
+       VSS, ``scan_en``, ``scan_out[0]``, ``scan_out[1]``, VDD, ``scan_out[2]``, ``scan_out[3]``, ``clk``
 
 ``sort_out[3]`` is the waste output and ``sort_out[2:0]`` are the three collection outputs. ``drop_phase``
 is a drop generator reference, one pulse per drop period, asynchronous to all clocks. ``irq`` is an
