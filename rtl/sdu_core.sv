@@ -349,6 +349,7 @@ module sdu_core #(
   ) u_moments (
     .clock                      (clk),
     .reset_n                    (reset_n),
+    .path_reset                 (pixel_in_reset),
     .emit_valid                 (emit_valid),
     .emit_x                     (emit_x),
     .emit_data                  (emit_data),

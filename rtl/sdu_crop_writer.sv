@@ -87,7 +87,7 @@ module sdu_crop_writer #(
 
     assign opens = emit_valid & emit_line_start & emit_open_mask[s];
     assign ends = emit_valid & emit_line_end & (emit_close_mask[s] | emit_release_mask[s]);
-    assign released = emit_valid & emit_line_end & emit_release_mask[s];
+    assign released = emit_valid & emit_line_end & emit_release_mask[s] & window_active[s];
 
     // Origin of the open object
     // Only the window uses it. The record's origin travels with the closure, since the slot may open again
@@ -115,8 +115,10 @@ module sdu_crop_writer #(
     end
 
     // Bank ownership
-    // A pixel-path reset ends every open object, so a bank whose window is still open is freed. A closed
-    // object's crop stays, since its decision is still to come, unless the closure was dropped.
+    // The window is active exactly while the open object holds the bank, so only such an object frees it when
+    // it is absorbed or abandoned by a pixel-path reset. A bankless object leaves alone an earlier closure's
+    // crop that still waits in the bank. That crop stays until the export or a dropped closure frees it, both
+    // under the closure's own crop flag.
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         bank_busy[s] <= 1'b0;

@@ -3,12 +3,14 @@
 // in the two 64x64 SRAMs, one per channel, six accesses a slot, closing slots first. A closing fold writes its
 // finished words into an entry of the closed-record ring instead, so the slot's own words are free at once, and
 // the words also go to the tree engine as they are written; the sequencer reads queued records back from the ring
-// when the engine asks. An object's 65th line is not added.
+// when the engine asks. An object's 65th line is not added, and the object is counted as oversize at that line's end.
+// A pixel-path reset abandons the open objects, but the closing folds of a line end already emitted still run.
 module sdu_moments #(
   parameter int SLOTS = 8
 ) (
   input  logic               clock,
   input  logic               reset_n,
+  input  logic               path_reset,
 
   input  logic               emit_valid,
   input  logic [5:0]         emit_x,
@@ -103,6 +105,8 @@ module sdu_moments #(
   logic [SLOTS-1:0]   crop;
   logic [3:0]         origin [SLOTS];
   logic [23:0]        line_stamp;
+  logic [SLOTS-1:0]   oversize_reached;
+  logic [SLOTS-1:0]   oversize_due;
 
   // Sequencer
   logic [SLOTS-1:0]   pending;
@@ -246,7 +250,7 @@ module sdu_moments #(
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (line_end) begin
+        if (line_end || path_reset) begin
           sum_count[s] <= 7'd0;
           for (int c = 0; c < 2; c++) begin
             sum_i[s][c] <= 14'd0;
@@ -289,8 +293,10 @@ module sdu_moments #(
   end
 
   // Fold choice, closing slots first
-  assign pending_now = line_end ? (active & ~release_mask) : pending;
+  // A pixel-path reset drops the folds of open objects, which would otherwise still advance the line index
+  // after a new object has taken the slot.
   assign closing_now = line_end ? (active & close_mask & ~release_mask) : closing;
+  assign pending_now = path_reset ? closing_now : (line_end ? (active & ~release_mask) : pending);
   assign doublet_now = line_end ? (doublet | (doublet_mask & active)) : doublet;
   assign choice = (|closing_now) ? lowest_bit(closing_now) : lowest_bit(pending_now);
   assign choice_slot = slot_number(choice);
@@ -326,6 +332,25 @@ module sdu_moments #(
     end
   end
 
+  // Oversize count
+  // An object is counted at the end of its 65th line, whether that line is folded or not, since a slot absorbed
+  // on the next line is not folded. The line index is the number of lines folded before this one.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      oversize_reached[s] = line_end && active[s] && !oversize[s] && (line_index[s] == LAST_LINE);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      oversize_due <= '0;
+      count_oversize <= 1'b0;
+    end else begin
+      count_oversize <= |oversize_due;
+      oversize_due <= (oversize_due & ~lowest_bit(oversize_due)) | oversize_reached;
+    end
+  end
+
   // Slot state
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -335,13 +360,11 @@ module sdu_moments #(
       crop <= '0;
       pending <= '0;
       closing <= '0;
-      count_oversize <= 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         line_index[s] <= 7'd0;
         origin[s] <= 4'd0;
       end
     end else begin
-      count_oversize <= 1'b0;
       pending <= issue_fold ? (pending_now & ~choice) : pending_now;
       closing <= issue_fold ? (closing_now & ~choice) : closing_now;
       doublet <= doublet_now;
@@ -352,7 +375,6 @@ module sdu_moments #(
         line_index[choice_index] <= (line_index[choice_index] == LAST_LINE) ? LAST_LINE : line_index[choice_index] + 7'd1;
         if (line_index[choice_index] == LAST_LINE) begin
           oversize[choice_index] <= 1'b1;
-          count_oversize <= !oversize[choice_index];
         end
       end
       if (line_start) begin
@@ -366,6 +388,11 @@ module sdu_moments #(
             origin[s] <= open_origin[s*4 +: 4];
           end
         end
+      end
+
+      // Abandoned objects
+      if (path_reset) begin
+        active <= '0;
       end
     end
   end
