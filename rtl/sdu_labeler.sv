@@ -1,8 +1,9 @@
 // Run labeler. It reads each committed line's headers from the line FIFO ahead of the pixel emitter and labels
-// the runs 8-connected against the previous line's runs, one run pair a cycle, in a merge walk over both sorted
-// run lists. A second stage gives each finished run its slot: it opens, extends, merges or ignores objects and
-// keeps the run tables final. Each labelled line leaves a result for the emitter, which frees it when it starts
-// that line. The two run-table banks alternate between the line being labelled and the line being emitted.
+// the runs 8-connected against the previous line's runs in a merge walk over both sorted run lists, which
+// finishes up to one run a cycle. A second stage gives each finished run its slot: it opens, extends, merges
+// or ignores objects and keeps the run tables final. Each labelled line leaves a result for the emitter, which
+// frees it when it starts that line. The two run-table banks alternate between the line being labelled and the
+// line being emitted.
 module sdu_labeler #(
   parameter int SLOTS = 8
 ) (
@@ -100,8 +101,9 @@ module sdu_labeler #(
   assign end_read = reading && !(header_word[16] && header_word[15]);
 
   // Merge walk
-  // Each cycle compares current run j with previous run i and advances one of them. A current run is
-  // finished when the previous run under test lies right of it or reaches past its end.
+  // Each cycle compares current run j with previous runs i and i + 1. Run i is passed when it ends no later
+  // than run j, and run j is finished in the same cycle unless run i + 1 also ends by then. So run j takes one
+  // cycle, or as many as there are previous runs ending after run j - 1 and no later than run j.
   logic [5:0]       current_index;
   logic             current_valid;
   logic [5:0]       current_start;
@@ -111,12 +113,18 @@ module sdu_labeler #(
   logic [5:0]       previous_start;
   logic [6:0]       previous_after;
   logic [3:0]       previous_label;
+  logic             following_valid;
+  logic [5:0]       following_start;
+  logic [6:0]       following_after;
+  logic [3:0]       following_label;
   logic [SLOTS-1:0] touched;
   logic             touched_ignored;
 
   logic             previous_left;
   logic             touch;
   logic             advance_previous;
+  logic             following_touch;
+  logic             following_passed;
   logic             finish_current;
   logic [SLOTS-1:0] touch_slots;
   logic             touch_ignored;
@@ -124,18 +132,26 @@ module sdu_labeler #(
   logic [5:0]       previous_index_next;
   logic [5:0]       current_read;
   logic [5:0]       previous_read;
+  logic [5:0]       current_fetch;
+  logic [5:0]       following_fetch;
 
   always_comb begin
     previous_left = previous_valid && (previous_after < {1'b0, current_start});
     touch = current_valid && previous_valid && !previous_left && ({1'b0, previous_start} <= current_after);
     advance_previous = current_valid && (previous_left || (touch && previous_after <= current_after));
-    finish_current = current_valid && !advance_previous;
-    touch_slots = touch ? slot_mask(previous_label) : '0;
-    touch_ignored = touch && (previous_label >= 4'(SLOTS));
+    following_touch = advance_previous && following_valid && !(following_after < {1'b0, current_start})
+                      && ({1'b0, following_start} <= current_after);
+    following_passed = following_valid && (following_after <= current_after);
+    finish_current = current_valid && !(advance_previous && following_passed);
+    touch_slots = (touch ? slot_mask(previous_label) : '0) | (following_touch ? slot_mask(following_label) : '0);
+    touch_ignored = (touch && (previous_label >= 4'(SLOTS)))
+                    || (following_touch && (following_label >= 4'(SLOTS)));
     current_index_next = current_index + {5'd0, finish_current};
     previous_index_next = previous_index + {5'd0, advance_previous};
     current_read = line_start ? 6'd0 : current_index_next;
     previous_read = line_start ? 6'd0 : previous_index_next;
+    current_fetch = line_start ? 6'd0 : current_index + {5'd0, current_valid};
+    following_fetch = previous_index + 6'd2;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -144,6 +160,7 @@ module sdu_labeler #(
       current_valid <= 1'b0;
       previous_index <= 6'd0;
       previous_valid <= 1'b0;
+      following_valid <= 1'b0;
       touched <= '0;
       touched_ignored <= 1'b0;
     end else if (line_start || labeling) begin
@@ -151,6 +168,11 @@ module sdu_labeler #(
       previous_index <= previous_read;
       current_valid <= !line_start && (current_read < table_runs[current_bank]);
       previous_valid <= previous_read < table_runs[previous_bank];
+      if (line_start) begin
+        following_valid <= table_runs[previous_bank] > 6'd1;
+      end else if (advance_previous) begin
+        following_valid <= following_fetch < table_runs[previous_bank];
+      end
       if (finish_current || line_start) begin
         touched <= '0;
         touched_ignored <= 1'b0;
@@ -161,13 +183,31 @@ module sdu_labeler #(
     end
   end
 
-  // Geometry registers reload every cycle, since the entries under a read never change
+  // Geometry registers
+  // An entry never changes once written, so each register holds its run and fetches the next one only when
+  // its run is finished or passed. The fetch addresses come from registers alone, and the compares only
+  // choose between holding and loading. A current run whose header is not yet in the table is fetched again
+  // every cycle until it is.
   always_ff @(posedge clock) begin
-    current_start <= table_start[{current_bank, current_read[4:0]}];
-    current_after <= table_after[{current_bank, current_read[4:0]}];
-    previous_start <= table_start[{previous_bank, previous_read[4:0]}];
-    previous_after <= table_after[{previous_bank, previous_read[4:0]}];
-    previous_label <= table_label[{previous_bank, previous_read[4:0]}];
+    if (line_start || finish_current || !current_valid) begin
+      current_start <= table_start[{current_bank, current_fetch[4:0]}];
+      current_after <= table_after[{current_bank, current_fetch[4:0]}];
+    end
+    if (line_start) begin
+      previous_start <= table_start[{previous_bank, 5'd0}];
+      previous_after <= table_after[{previous_bank, 5'd0}];
+      previous_label <= table_label[{previous_bank, 5'd0}];
+      following_start <= table_start[{previous_bank, 5'd1}];
+      following_after <= table_after[{previous_bank, 5'd1}];
+      following_label <= table_label[{previous_bank, 5'd1}];
+    end else if (advance_previous) begin
+      previous_start <= following_start;
+      previous_after <= following_after;
+      previous_label <= following_label;
+      following_start <= table_start[{previous_bank, following_fetch[4:0]}];
+      following_after <= table_after[{previous_bank, following_fetch[4:0]}];
+      following_label <= table_label[{previous_bank, following_fetch[4:0]}];
+    end
   end
 
   // Slot assignment stage
