@@ -2,7 +2,7 @@ The doublet flag also fires the waste output (sort_out[3]) and is kept in last_f
 
 --- a/rtl/sdu_scheduler.sv
 +++ b/rtl/sdu_scheduler.sv
-@@ -69,6 +69,7 @@
+@@ -74,6 +74,7 @@
    logic        fire_valid;
    logic [3:0]  fire_mask;
    logic        fire_doublet;
@@ -10,7 +10,7 @@ The doublet flag also fires the waste output (sort_out[3]) and is kept in last_f
    logic [23:0] fire_time;
    logic [23:0] pulse_cycles;
    logic [3:0]  periods_held;
-@@ -180,13 +181,16 @@
+@@ -192,13 +193,16 @@
      fire_time <= head_due ? entry_time[head] : arrival_time;
    end
  
@@ -28,7 +28,7 @@ The doublet flag also fires the waste output (sort_out[3]) and is kept in last_f
        last_fired_doublet <= fire_doublet;
        last_fired_time <= fire_time;
      end
-@@ -226,7 +230,7 @@
+@@ -277,7 +281,7 @@
          if (!sort_enable) begin
            sort_out[k] <= 1'b0;
            remaining[k] <= 24'd0;

@@ -88,6 +88,7 @@ module sdu_scheduler #(
   logic        phase_previous;
   logic        phase_edge;
   logic        phase_seen;
+  logic        interval_fresh;
   logic [20:0] since_edge;
 
   // Drop delay in use
@@ -301,28 +302,32 @@ module sdu_scheduler #(
 
   assign phase_edge = phase_sync && !phase_previous;
 
-  // The edge that ends a loss starts a new measurement and keeps the last period
+  // The interval from the first edge after reset, or from an edge that ends a loss, is taken whatever its
+  // length, so a generator that slows past twice its period is still followed. Any other interval is taken
+  // only when it raised no loss. Reset starts the loss count as an edge would.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       phase_previous <= 1'b0;
       phase_seen <= 1'b0;
-      since_edge <= 21'd0;
+      interval_fresh <= 1'b0;
+      since_edge <= 21'd1;
       drop_period <= DEFAULT_PERIOD;
       drop_lost <= 1'b0;
     end else begin
       phase_previous <= phase_sync;
       if (phase_edge) begin
         phase_seen <= 1'b1;
+        interval_fresh <= !phase_seen || drop_lost;
         since_edge <= 21'd1;
         drop_lost <= 1'b0;
-        if (phase_seen && !drop_lost) begin
+        if (interval_fresh || (phase_seen && !drop_lost)) begin
           drop_period <= since_edge[20] ? 20'hFFFFF : since_edge[19:0];
         end
       end else begin
         if (since_edge != 21'h1FFFFF) begin
           since_edge <= since_edge + 21'd1;
         end
-        if (since_edge > {drop_period, 1'b0}) begin
+        if (since_edge >= {drop_period, 1'b0}) begin
           drop_lost <= 1'b1;
         end
       end
