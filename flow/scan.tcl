@@ -64,7 +64,8 @@ proc output_net {inst pin} {
 # Source of a clock tree
 # We follow the clock back through buffers, inverters and clock gates. A clock mux, a
 # pad or a port starts a tree, so the pixel clock pad and the test muxes of the SPI and east
-# clocks each start one. In scan shift the SPI and east trees carry clk, and the pixel tree
+# clocks each start one. The SPI port's write arming flop has a test mux of its own, which
+# gives it the falling SPI edge in function and clk in test mode. In scan shift the SPI and east trees carry clk, and the pixel tree
 # carries pix_clk, which the tester pulses together with clk.
 proc clock_root {net} {
   while {1} {
@@ -97,7 +98,7 @@ proc serpentine_key {inst} {
 
 # Kind of a clock tree, by the cell that starts it
 proc tree_kind {root} {
-  foreach {pattern kind} {u_pad_pix_clk* pix *u_spi_clock_mux* spi *u_east_divider* east u_pad_clk* core} {
+  foreach {pattern kind} {u_pad_pix_clk* pix *u_spi_clock_mux* spi *u_falling_clock_mux* spi *u_east_divider* east u_pad_clk* core} {
     if {[string match $pattern $root]} {
       return $kind
     }

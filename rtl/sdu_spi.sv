@@ -1,7 +1,9 @@
 // SPI register port, mode 0, with its shift logic in spi_sclk and its register accesses in clk.
 // A frame is a command byte, a 16-bit word address, a turnaround byte and 32-bit data words.
 // Requests cross to clk as toggles through two-flop synchronizers, with address and data held
-// stable until the other side has seen the toggle. Read data is fetched during the turnaround
+// stable until the other side has seen the toggle. A completed write is captured at its last rising
+// edge from flops that spi_csn does not clear, armed at the falling edge before, so spi_csn rising
+// right after that edge cannot race the capture. Read data is fetched during the turnaround
 // byte and during each word for the next one, so the master never waits. The answer comes back
 // as held data and a toggle, and is captured into an spi_sclk register before MISO sends it.
 module sdu_spi (
@@ -31,6 +33,9 @@ module sdu_spi (
   logic [31:0] shift_out;
   logic        word_last_bit;
   logic        header_done;
+  logic        frame_open;
+  logic        falling_clock;
+  logic        write_armed;
 
   logic        write_toggle;
   logic [15:0] write_address_held;
@@ -70,16 +75,25 @@ module sdu_spi (
     if (!shift_reset_n) begin
       header_count <= '0;
       word_bit <= '0;
-      shift_in <= '0;
-      read_frame <= 1'b0;
-      word_address <= '0;
     end else begin
-      shift_in <= {shift_in[29:0], spi_mosi};
       if (!header_done) begin
         header_count <= header_count + 6'd1;
       end else begin
         word_bit <= word_bit + 5'd1;
       end
+    end
+  end
+
+  // Frame contents
+  // These are loaded at fixed bits of each frame and are not cleared by spi_csn, so the write capture
+  // below reads them unchanged when spi_csn rises right after a word's last edge.
+  always_ff @(posedge spi_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_in <= '0;
+      read_frame <= 1'b0;
+      word_address <= '0;
+    end else begin
+      shift_in <= {shift_in[29:0], spi_mosi};
       if (header_count == 6'd7) begin
         read_frame <= shift_in[6];
       end
@@ -91,13 +105,34 @@ module sdu_spi (
     end
   end
 
+  // Write arming on the falling edge
+  // The falling edge before a write word's last bit samples spi_csn as data, which the pin timing
+  // holds stable there, so a word cut short before that edge is never armed. In test mode the flop
+  // runs on the rising edge of clk, like the rest of the port, so that it shifts in its chain.
+  assign frame_open = test_mode | ~spi_csn;
+
+  sdu_clock_mux u_falling_clock_mux (
+    .clock_functional (~spi_clock),
+    .clock_test       (clock),
+    .select_test      (test_mode),
+    .clock_out        (falling_clock)
+  );
+
+  always_ff @(posedge falling_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_armed <= 1'b0;
+    end else begin
+      write_armed <= word_last_bit & ~read_frame & frame_open;
+    end
+  end
+
   // Completed writes, kept through spi_csn until the core has taken them
   always_ff @(posedge spi_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_toggle <= 1'b0;
       write_address_held <= '0;
       write_data_held <= '0;
-    end else if (word_last_bit & ~read_frame) begin
+    end else if (write_armed) begin
       write_toggle <= ~write_toggle;
       write_address_held <= word_address;
       write_data_held <= {shift_in, spi_mosi};
