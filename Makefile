@@ -115,9 +115,7 @@ s8-%:
 # Its supply check reads the ECO run's drop files, and the hand-off views go to build/handoff/eco.
 SIGNOFF_ECO_CONFIG := signoff/sdu_chip_eco.toml
 SIGNOFF_ECO_DIR := build/signoff/sdu_chip_eco
-# A release run also holds both layouts to release 1.0's sha256, once the ECO's layout exists
-SIGNOFF_ECO_CHECKS ?= check-xor check-xor-case scan-shift check-supply handoff check-release-layouts \
-  check-release-layouts-case
+SIGNOFF_ECO_CHECKS ?= check-xor check-xor-case scan-shift check-supply handoff
 SIGNOFF_ECO_VARS = SIGNOFF_DIR=$(SIGNOFF_ECO_DIR) SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/scan_eco \
   HANDOFF_LAYOUT_DIR=$(ECO_DIR) HANDOFF_NAME=eco CHECK_DEF=$(ECO_DIR)/final.def
 
@@ -131,7 +129,7 @@ signoff-eco: handoff-eco
 
 # Continuous integration
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-function ci-function-s8 ci-flow ci-release-netlist ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-function-s8 ci-flow ci-equivalence ci-early ci-floorplan
 CI_DIR := $(BUILD_DIR)/ci
 
 ci:
@@ -150,11 +148,6 @@ ci-function:
 # The derivative's function checks, from its own design description
 ci-function-s8:
 	signoff run signoff/sdu_chip_s8.toml --only lock,design,bench,coverage,mutants -j 8 --out build/s8/ci/so_function
-
-# The six-slot sources still give release 1.0's synthesized netlist
-ci-release-netlist:
-	$(MAKE) --no-print-directory check-release-netlist
-	$(MAKE) --no-print-directory check-release-netlist-case
 
 ci-flow:
 	$(MAKE) --no-print-directory $(CI_FLOW_TARGET)

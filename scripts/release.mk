@@ -1,6 +1,7 @@
 # Release 1.0 against the sha256 of its synthesized netlist and final layouts
-# The released sources must still give the released netlist while the derivative is built from
-# them, and a release run must give both released DEFs, byte for byte.
+# Sources up to commit c881d7e give the released netlist and both released DEFs, byte for byte.
+# The function repairs after it change all three, so these targets and release-s8 run only on a
+# checkout of that commit, and neither the build nor CI calls them.
 
 RELEASE_SUMS := runs/release_1_0.sha256
 RELEASE_CASE_DIR ?= build/release_case
