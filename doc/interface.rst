@@ -421,9 +421,11 @@ Drop period
 -----------
 
 DROP_PERIOD is the number of cycles between rising edges of ``drop_phase`` after synchronization, at most
-2^20 - 1 (7.6 ms). It reads 2,750 (20 us) after reset until two edges have been seen. When no edge comes
-within twice the current period, STATUS.DROP_LOST and IRQ_STATUS.DROP_LOST set and the last period stays in
-use. The next edge clears STATUS.DROP_LOST.
+2^20 - 1 (7.6 ms). A longer interval reads 2^20 - 1. It reads 2,750 (20 us) after reset until two edges have
+been seen. When no edge comes within twice the current period, STATUS.DROP_LOST and IRQ_STATUS.DROP_LOST set
+and the last period stays in use. The next edge clears STATUS.DROP_LOST. After reset the loss test uses
+2,750, so DROP_LOST sets 5,500 cycles after reset when no edge has come. The interval from the first edge
+after reset, or from the edge that ends a loss, to the next edge becomes DROP_PERIOD whatever its length.
 
 
 SPI register port
@@ -455,7 +457,10 @@ We number a frame's bits from 0 at the first rising edge.
 
 In a write, each complete 32-bit word is written, and the address increments after each word. A word cut
 short by ``spi_csn`` rising is not written, and the words before it stay written. A write completed at the
-last bit is taken even when ``spi_csn`` rises right after that bit.
+last bit is taken even when ``spi_csn`` rises right after that bit. The chip arms that capture on the
+falling ``spi_sclk`` edge before the last bit, so a word cut short after its 31st bit must see ``spi_csn``
+rise before the next falling edge, as the pin timing asks. If ``spi_csn`` rises later, the word is written
+when the next frame starts, with that frame's first bit as its last.
 
 In a read, ``spi_miso`` carries the words at the address and the following ones. The chip launches the bit
 for frame bit n on the rising edge of bit n - 1, and the master samples it on the rising edge of bit n, the
@@ -777,12 +782,13 @@ transfer.
        after ``rst_n`` rises, while its synchronizer releases. The tree SRAM keeps its contents.
      - nothing
    * - CONTROL.PIXEL_RESET = 1
-     - the receiver, the line FIFO, the labeler and the pixel emitter. Open objects are abandoned with no
-       decision, pulse, record or count, and their banks are freed.
-     - the tree engine, pulse queue, sort outputs, export, registers and counters. Closures already passed
-       to the tree engine finish normally.
+     - the receiver, the line FIFO, the labeler, the pixel emitter and the open objects' sums. Open objects
+       are abandoned with no decision, pulse or record, nothing more is counted for them, and the banks
+       they opened with are freed. An object counted in OVERSIZE_OBJECTS before the reset stays counted.
+     - the tree engine, pulse queue, sort outputs, export, registers and counters. Objects whose last line
+       was emitted before the reset are decided normally.
    * - ``spi_csn`` high
-     - the SPI bit counter and shift register
+     - the SPI bit counters and the read data on ``spi_miso``
      - the held write register and everything else
 
 .. list-table:: Minimum lengths
@@ -863,7 +869,9 @@ Transfers in flight
        record follows the first decision.
    * - PIXEL_RESET
      - The west line in progress and the lines in the FIFO are lost and not counted. Objects still open
-       give nothing. Decisions already made still fire and send their records.
+       give nothing. Decisions already made still fire and send their records. An object whose closing
+       line has been labeled when the pixel path enters reset is decided and sent. Near that point either
+       outcome is correct.
      - The receiver discards through the first END after the path leaves reset and uses the line after
        it. That line's objects open as new objects.
    * - ``spi_csn`` high

@@ -316,46 +316,60 @@ must be launched at least 64 cycles (465.5 ns) apart, and at that rate a line ca
 
 A line can start its emission once it is visible and labeled, and once the line before has been emitted.
 Visibility takes at most 14 cycles after the END (11 cycles, up to one cycle of sampling and two
-synchronizer flops). The labeler walks the line's runs against the previous line's runs, one step a cycle,
-so a line of k runs after a line of k' runs takes about k + k' steps and a few cycles to assign slots. We
-budget labeling at 64 cycles for any legal pair of lines, whose worst case is two lines of 32 single-pixel
-runs. A line therefore starts its emission at most 78 cycles after its END. This also holds when emission
-waits for the line before, because each emission takes 64 cycles and ENDs come no closer together.
+synchronizer flops), and the labeler starts the line in the next cycle.
 
-During those 78 cycles (567 ns) the following line can bring 57 words. At the fastest line rate a line has
-at most 22 runs, so labeling takes at most about 48 cycles, the wait at most 62, and 46 words arrive. The
-first release of an emission is a free place only for words launched one cycle and up to three ``pix_clk``
-periods (37.3 ns) after it, under Word release, which hides up to 3 more words. Once emission starts, a
-line that fills all 64 columns releases at least one word a cycle, faster than words arrive (0.73 a cycle),
-so the peak is at the start of emission. A 66-word line starts at column 0. A shorter line of w words can
-start at a column m of up to 66 - w and then releases nothing for m more cycles. At the fastest line rate
-that raises the second case below to at most 110 words.
+The labeler walks the line's runs against the previous line's runs. Each cycle it compares one current run
+with the next two previous runs. It passes the first of them when that run ends no later than the current
+run, and finishes the current run in the same cycle unless the second one also ends by then. A current run
+therefore takes one cycle, or one for each previous run that ends after the current run before it and no
+later than itself, if there are several. Labeling takes 4 cycles more than the sum over the line, for the
+first header read, the slot stage and the line's end. Two lines of 32 single-pixel runs take 36 or 37
+cycles. The longest labeling over all pairs of lines is 43 cycles. It was found by an exhaustive search of
+this rule and measured in a simulation of the RTL, for a line of single pixels at x = 0, 3, 5, 8, 10 and so
+on to 63 after a line of single pixels at x = 1, 3, 6, 8, 11, 13 and so on to 63 (26 runs each).
+
+Column 63 of the line before is sent in the cycle after labeling ends and column 0 of the new line in the
+next, so a line starts its emission at most 14 + 1 + 43 + 2 = 60 cycles after its END. The line before
+started its own emission at least 4 cycles before this END, so the labeler is free when the line becomes
+visible, and that emission has ended by cycle 60 because each emission takes 64 cycles and ENDs come no
+closer together.
+
+During those 60 cycles (436 ns) the following line can bring 44 words. The first release of an emission is a
+free place only for words launched one cycle and up to three ``pix_clk`` periods (37.3 ns) after it, under
+Word release, which hides up to 3 more words. The line before keeps its last words until its column 63 is
+sent, in the cycle before the new line's column 0, and these are up to 3 (the END and two words of the run
+that reaches column 63). Once emission starts, a line that fills all 64 columns releases at least one word a
+cycle, faster than words arrive (0.73 a cycle), so the peak is at the start of emission. A 66-word line
+starts at column 0. A shorter line of w words can start at a column m of up to 66 - w and then releases
+nothing for m more cycles, but its wait and those cycles bring at most 0.73 (60 + 66 - w) words, so it stays
+below the first case below.
 
 .. list-table:: FIFO occupancy at its peak
    :header-rows: 1
 
    * - Case
+     - Line before
      - Waiting line
      - Words during the wait
      - Release latency
      - Total
    * - Longest line, 66 words
+     - 3
      - 66
-     - 57
+     - 44
      - 3
-     - 126
+     - 116
    * - Fastest line rate, 46 words
-     - 46
-     - 46
      - 3
-     - 95
+     - 46
+     - 44
+     - 3
+     - 96
 
-Gray pointers need a power-of-two depth, so we take 128 words. The worst case leaves only 2 words of
-margin, and it needs two lines of 32 single-pixel runs in a row followed at once by a third. Lines of a few
-runs are labeled in under 20 cycles and peak near 85 words. The same sum shows how much labeler time the
-FIFO tolerates: 66 + 0.727 (14 + L) + 3 <= 128 holds for a labeling time L of up to 67 cycles. The next
-depth, 256 words, would cost another 2,176 flops for this one case, so we keep 128 and hold the labeler to
-its budget. A word that still does not fit costs one lost line, never a stall.
+Gray pointers need a power-of-two depth, so we take 128 words, which leaves 12 words of margin in the worst
+case. The same sum shows how much labeler time the FIFO tolerates: 3 + 66 + 0.727 (17 + L) + 3 <= 128 holds
+for a labeling time L of up to 60 cycles. Lines of a few runs are labeled in under 20 cycles and peak near
+90 words. A word that still does not fit costs one lost line, never a stall.
 
 
 Object labeler and pixel emitter
@@ -392,13 +406,15 @@ line, so a bank freed in that time may serve the line or the next.
 
 A slot with no run in a finished line closes. Its closing line is that line, and its closure stamp is that
 line's stamp. An absorbed slot is released when its last line (the one before the merge) has been emitted.
-It gets no decision, no pulse and no export, its bank is freed at once, and one release is counted. So a
-doublet gives one decision, carried by the survivor with its doublet flag set. A slot that closes on line
-L can take a new object from line L + 1, and a slot absorbed by a merge on line M from line M + 1.
+It gets no decision, no pulse and no export, its bank is freed at once if it opened with one, and one
+release is counted. So a doublet gives one decision, carried by the survivor with its doublet flag set. A
+slot that closes on line L can take a new object from line L + 1, and a slot absorbed by a merge on line M
+from line M + 1.
 
 An object becomes oversize when it reaches its 65th line. Its moments and area stop accumulating with the
-first 64 lines kept, one oversize object is counted, and its decision is forced to waste at closure. Without
-this limit the y moments would overflow their widths, as the next section shows.
+first 64 lines kept, one oversize object is counted, and its decision is forced to waste at closure. It is
+counted when its 65th line has been emitted, also when a merge on the next line absorbs it, whose last line
+is never folded. Without this limit the y moments would overflow their widths, as the next section shows.
 
 The emitter sends each labeled line as 64 consecutive cycles for x = 0 to 63. Background cycles carry data
 0 and the label 4'hF, and pixels of ignored runs carry 4'hF with their real data. The emitter ends line L
@@ -412,7 +428,8 @@ Moment accumulators
 
 For each slot and channel the unit keeps three line sums, s0 = sum of I, s1 = sum of x I and s2 = sum of x^2
 I, and the slot's pixel count. At each emitted line end it folds them into the slot's record with the line's
-y, counted from 0 at the object's first line.
+y, counted from 0 at the object's first line. A pixel-path reset clears the line sums and the open slots and
+drops their folds. The closing folds of a line end already emitted still run.
 
 .. list-table:: Fold
    :header-rows: 1
@@ -714,25 +731,28 @@ may be high together. The doublet bit travels to the output stage and is kept in
 the hand-off ECO needs only spare gates beside the waste output register.
 
 The drop period is the number of cycles between rising edges of the synchronized ``drop_phase``. It starts
-at 2,750 cycles (20 us) until two edges have been seen. When no edge comes within two periods, the last
-period stays in use and the loss is flagged until the next edge.
+at 2,750 cycles (20 us) until two edges have been seen, and the loss test counts from reset as from an edge.
+When no edge comes within two periods, the last period stays in use and the loss is flagged until the next
+edge. An interval is taken only when it raised no loss, except the one that starts at the first edge after
+reset or at the edge that ends a loss, which is taken whatever its length. Without that exception a period
+longer than twice the one in use could never be learned.
 
 Smallest drop delay
 -------------------
 
 Closures that end on one line are served one after another, so all decisions of a line must reach the
-scheduler before that line's fire time. The closing folds start within 81 cycles of the closing line's END
-(78 to the end of emission and 3 for the line sums, as in the decision latency table) and take 6 cycles
-each. The first walk starts after the first fold and its features, at 97 cycles. The second record is
+scheduler before that line's fire time. The closing folds start within 63 cycles of the closing line's END
+(60 to the end of emission and 3 for the line sums) and take 6 cycles each. The first walk starts after the
+first fold and its features, at 79 cycles, as in the decision latency table. The second record is
 read back from the closed-record ring only after all closing folds of the line have started, so its
 decision comes 6 SLOTS + 36 cycles after the end of emission. Each later closure adds one walk of 16 cycles,
 because the readback of its record and its features are done during the walk before. The last of SLOTS
-decisions is therefore ready within 78 + 22 SLOTS + 4 = 82 + 22 SLOTS cycles (see Closure queue), and it
+decisions is therefore ready within 60 + 22 SLOTS + 4 = 64 + 22 SLOTS cycles (see Closure queue), and it
 must be queued a cycle or two before its fire time.
 
-We set the smallest drop delay to DROP_DELAY_MIN = 32 SLOTS + 64 cycles. Against 84 + 22 SLOTS this leaves
-10 SLOTS - 20 cycles, which is 40 at six slots, 60 at eight and 80 at ten. The margin covers tree accesses
-over SPI, up to 5 cycles each, and a closing line that is labeled faster than the budget only adds to it.
+We set the smallest drop delay to DROP_DELAY_MIN = 32 SLOTS + 64 cycles. Against 66 + 22 SLOTS this leaves
+10 SLOTS - 2 cycles, which is 58 at six slots, 78 at eight and 98 at ten. The margin covers tree accesses
+over SPI, up to 5 cycles each, and a closing line that is labeled faster than the bound only adds to it.
 Smaller settings of the drop delay register are clamped to the bound.
 
 Queue capacity
@@ -787,14 +807,18 @@ Register port and memory BIST
 =============================
 
 The register port is SPI mode 0 at up to 20 MHz. The shift logic runs on ``spi_sclk``, and the registers
-live in ``clk``. A completed write is held in a register that only ``rst_n`` resets until the core has
-taken it, so raising ``spi_csn`` right after the last bit cannot lose it. At 20 MHz the core takes a write
-about 24 to 31 ns after the last rising edge, and the next word completes 32 bit periods (1.6 us) later.
-For reads, the 8 turnaround bits (400 ns at 20 MHz) cover the crossing and a wait of up to one tree walk.
-An answer that comes later than 30 cycles after the address is complete is sent as zeros, and the tree
-read path waits at most one walk, well inside that. Each later word of a burst is fetched while the word
-before it is sent.
-MISO is launched on the rising ``spi_sclk`` edge, for the reason given under the port budgets.
+live in ``clk``. A completed write is held in a register that only ``rst_n`` resets until the core has taken
+it. The capture at a word's last rising edge reads only flops that ``spi_csn`` does not clear: the shift
+register, the command and address, and a flop that arms the capture on the falling edge before that bit,
+where the pin timing holds ``spi_csn`` stable. So ``spi_csn`` rising right after the last bit, whose clear
+reaches the shift logic sooner than the SPI tree's clock (1.7 to 2.1 ns at the slow corner), cannot lose the
+write, and a word cut short before its last falling edge is never armed. In test mode the arming flop runs
+on ``clk`` with the rest of the port. At 20 MHz the core takes a write about 24 to 31 ns after the last
+rising edge, and the next word completes 32 bit periods (1.6 us) later. For reads, the 8 turnaround bits
+(400 ns at 20 MHz) cover the crossing and a wait of up to one tree walk. An answer that comes later than 30
+cycles after the address is complete is sent as zeros, and the tree read path waits at most one walk, well
+inside that. Each later word of a burst is fetched while the word before it is sent. MISO is launched on the
+rising ``spi_sclk`` edge, for the reason given under the port budgets.
 
 Memory BIST runs March C- over each SRAM's BIST port at ``clk``. It is started over SPI and accepted only
 while the pixel path is held in reset and the tree engine is idle. March C- makes ten accesses a word, so
@@ -916,13 +940,15 @@ resets the pixel path alone. ``spi_csn`` high resets the SPI shift logic alone.
        shift logic and the held write register are cleared too.
      - nothing
    * - PIXEL_RESET = 1
-     - the receiver's ``pix_clk`` side, the FIFO read side, the labeler and the pixel emitter. Objects still
-       open are abandoned without a decision, a pulse or a record, and their banks are freed.
-     - the tree engine, the scheduler, the export, the registers and their counters. Closures already
-       passed to the tree engine finish normally.
+     - the receiver's ``pix_clk`` side, the FIFO read side, the labeler, the pixel emitter and the moment
+       unit's line sums and slot states. Objects still open are abandoned without a decision, a pulse or a
+       record, and the banks they opened with are freed.
+     - the tree engine, the scheduler, the export, the registers and their counters. Objects whose last
+       line was emitted before the reset are decided normally.
    * - ``spi_csn`` high
-     - the SPI bit counter and shift register
-     - the held write register, which only ``rst_n`` clears
+     - the SPI bit counters and the read side
+     - the frame's shift register, command and address, the write arming flop and the held write register,
+       which only ``rst_n`` clears
 
 Minimum lengths
 ---------------
@@ -1274,14 +1300,16 @@ Decision latency
 ================
 
 The target is a decision record's first byte at the east pads within 120 cycles of the last word of the
-cell's closing line at the west pads, without contention. The worst case comes at the fastest line rate,
-when the closing line follows a long last pixel line.
+cell's closing line at the west pads, without contention. The worst case comes when the closing line and
+the last pixel line before it take the longest labeling.
 
 The moments are complete only when the last pixel line has been emitted. That line started its emission
-within 78 cycles of its own END, as the FIFO derivation shows, and its END came at least 64 cycles before
-the closing line's END, so its emission ends within 78 cycles of the closing line's END. The emitter also
-waits for the labeler to finish the closing line, which is visible within 14 cycles and labeled within 64
-more, so that bound is also 78.
+within 60 cycles of its own END, as the FIFO derivation shows, and its END came at least 64 cycles before
+the closing line's END, so it has been emitted by cycle 60 after the closing line's END. Its column 63 also
+waits for the labeler to finish the closing line, which is visible within 14 cycles and labeled within 44
+more, and leaves the emitter 2 cycles later, so that bound is also 60. The later steps do not depend on the
+lines. They were measured in a simulation of the RTL for a cell whose closing line of 31 runs follows a last
+pixel line of 32 runs, with an eight-level walk.
 
 .. list-table:: Decision latency, worst case
    :header-rows: 1
@@ -1290,33 +1318,30 @@ more, so that bound is also 78.
      - Cycles
      - After the last word at the pad
    * - emission of the last pixel line ends
-     - 78
-     - 78
-   * - labeler and moment pipeline
-     - 3
-     - 81
-   * - closing fold, record passed on
-     - 4
-     - 85
-   * - features, two multipliers
-     - 10
-     - 95
-   * - tree walk
-     - 16
-     - 111
-   * - header to the east pads
+     - 60
+     - 60
+   * - closing fold starts, first record word to the engine
      - 5
-     - 116
+     - 65
+   * - features, two multipliers
+     - 14
+     - 79
+   * - tree walk, eight levels
+     - 17
+     - 96
+   * - header to the east pads
+     - 3
+     - 99
    * - largest latency measured by the bench, ENDs 64 cycles apart
      -
-     - 65
+     - 62
 
-The total is 116 of 120 cycles, a margin of 4 cycles. This case needs a last pixel line and a closing line
-of 32 runs each. The first row rests on the labeler budget of 64 cycles, and the target holds for a
-labeler that takes up to 68. For lines of a few runs labeling takes under 20 cycles, the first row drops to
-about 22 and the total to about 60. A header that waits behind a crop in progress is delayed by up to 4,120
-cycles, so the figure is measured on uncontended cells. Each header carries the closure and decision
-stamps, so contended cases can be read too.
+The total is 99 of 120 cycles, a margin of 21 cycles. The first row rests on the labeling bound of 43 cycles,
+and the target holds for a labeler that takes up to 64. The measured case itself took 93 cycles, because its
+lines are labeled in 37. For lines of a few runs labeling takes under 20 cycles, the first row drops to about
+23 and the total to about 62. A header that waits behind a crop in progress is delayed by up to 4,120 cycles,
+so the figure is measured on uncontended cells. Each header carries the closure and decision stamps, so
+contended cases can be read too.
 
 Line rate by END words
 ----------------------
@@ -1326,13 +1351,13 @@ cycles after the previous line's END. A rule on line starts would not be enough.
 at multiples of 64 cycles, one long line followed by short ones brings ENDs closer together than 64
 cycles, and the pixel emitter falls behind by up to one line. Emission takes exactly 64 cycles a line, so
 the emitter cannot catch up while lines keep coming at that rate. The last pixel line's emission then ends
-later than the first row allows, and neither the 78 cycles above nor a bound of about 70 holds for it.
+later than the first row allows, and the 60 cycles above do not hold for it.
 
 The latency run of the bench sends such a case besides the judged ones. Line starts are 64 cycles apart,
-the last pixel line is long and the closing line is empty. Its decision comes 89 cycles after the closing
+the last pixel line is long and the closing line is empty. Its decision comes 87 cycles after the closing
 line's last word, and an earlier line schedule of the same case measured 138 cycles, beyond the target.
 With ENDs at least 64 cycles apart the emitter does not trail, and the largest decision latency that the
-bench measures over all its cases is 65 cycles. Lines scheduled by their starts are listed under Known
+bench measures over all its cases is 62 cycles. Lines scheduled by their starts are listed under Known
 limitations.
 
 
@@ -1606,12 +1631,12 @@ Latency, drop delay and queues
 
 A cell without contention takes the same path as before, with its record straight into the features and a
 free walker, and its decision comes no later than in the released engine (the latency table under Decision
-latency, 108 cycles of 120).
+latency, 99 cycles of 120).
 
-The last of eight decisions of one line leaves 134 cycles after the line end, which is at most 81 cycles after
-the closing line's END, so 215 cycles in all. The smallest drop delay is 32 x 8 + 64 = 320 cycles, which
-leaves 105 cycles for tree accesses and labeling. The scheduler's 32-entry queue holds one entry per closing
-line and is not changed, so it still cannot overflow for drop delays up to 1,984 cycles.
+The last of eight decisions of one line leaves 134 cycles after the line end, which is at most 63 cycles
+after the closing line's END, so 197 cycles in all. The smallest drop delay is 32 x 8 + 64 = 320 cycles,
+which leaves 123 cycles for tree accesses and labeling. The scheduler's 32-entry queue holds one entry per
+closing line and is not changed, so it still cannot overflow for drop delays up to 1,984 cycles.
 
 The east bus carries one header of 12 bytes in 24 core cycles, about five records per 128 cycles. Under the
 worst operating traffic eight records come per 128 cycles, so once the 16-place record queue is full about
@@ -1666,7 +1691,7 @@ Known limitations
      - Effect
    * - lines scheduled by their starts, 64 cycles apart, with ENDs closer than 64 cycles
      - These lines are faster than the line rate. The emitter trails by up to one line for as long as they
-       come, and the decision latency is not held within the 120-cycle target (89 and 138 cycles measured,
+       come, and the decision latency is not held within the 120-cycle target (87 and 138 cycles measured,
        under Decision latency). The latency run reports the case and does not judge it.
    * - SLOTS of 7 or more, with a line of SLOTS single-line cells on every other line at the fastest line
        rate (at 7 slots only with tree accesses over SPI at the same time)
