@@ -8,13 +8,20 @@ set scan_chain_count 4
 
 # Swap every flop for its scan twin
 # The twin has two more pins, so each flop is made anew under its own name and takes
-# its old connections.
+# its old connections. A flop behind a clock inverter works on the falling edge and would
+# take its neighbour's bit in the same shift cycle, so it keeps its plain cell.
 proc replace_scan_flops {} {
   set db [ord::get_db]
   set count 0
+  set falling {}
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
     if {![info exists ::scan_twin($master)]} {
+      continue
+    }
+    set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$clock_driver ne "NULL" && [string match sg13g2_inv_* [[[$clock_driver getInst] getMaster] getName]]} {
+      lappend falling [$inst getName]
       continue
     }
     set name [$inst getName]
@@ -33,6 +40,7 @@ proc replace_scan_flops {} {
     incr count
   }
   puts "scan flops: $count"
+  puts "falling-edge flops left off the chains: [llength $falling] $falling"
 }
 
 proc is_scan_flop {inst} {
@@ -64,8 +72,7 @@ proc output_net {inst pin} {
 # Source of a clock tree
 # We follow the clock back through buffers, inverters and clock gates. A clock mux, a
 # pad or a port starts a tree, so the pixel clock pad and the test muxes of the SPI and east
-# clocks each start one. The SPI port's write arming flop has a test mux of its own, which
-# gives it the falling SPI edge in function and clk in test mode. In scan shift the SPI and east trees carry clk, and the pixel tree
+# clocks each start one. In scan shift the SPI and east trees carry clk, and the pixel tree
 # carries pix_clk, which the tester pulses together with clk.
 proc clock_root {net} {
   while {1} {
@@ -98,7 +105,7 @@ proc serpentine_key {inst} {
 
 # Kind of a clock tree, by the cell that starts it
 proc tree_kind {root} {
-  foreach {pattern kind} {u_pad_pix_clk* pix *u_spi_clock_mux* spi *u_falling_clock_mux* spi *u_east_divider* east u_pad_clk* core} {
+  foreach {pattern kind} {u_pad_pix_clk* pix *u_spi_clock_mux* spi *u_east_divider* east u_pad_clk* core} {
     if {[string match $pattern $root]} {
       return $kind
     }

@@ -34,7 +34,6 @@ module sdu_spi (
   logic        word_last_bit;
   logic        header_done;
   logic        frame_open;
-  logic        falling_clock;
   logic        write_armed;
 
   logic        write_toggle;
@@ -107,18 +106,11 @@ module sdu_spi (
 
   // Write arming on the falling edge
   // The falling edge before a write word's last bit samples spi_csn as data, which the pin timing
-  // holds stable there, so a word cut short before that edge is never armed. In test mode the flop
-  // runs on the rising edge of clk, like the rest of the port, so that it shifts in its chain.
+  // holds stable there, so a word cut short before that edge is never armed. This flop stays off the
+  // scan chains, since on the falling edge it would take its neighbour's bit in the same shift cycle.
   assign frame_open = test_mode | ~spi_csn;
 
-  sdu_clock_mux u_falling_clock_mux (
-    .clock_functional (~spi_clock),
-    .clock_test       (clock),
-    .select_test      (test_mode),
-    .clock_out        (falling_clock)
-  );
-
-  always_ff @(posedge falling_clock or negedge rst_n) begin
+  always_ff @(negedge spi_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_armed <= 1'b0;
     end else begin

@@ -241,7 +241,13 @@ if {[llength $left]} {
 array set others {}
 foreach inst [concat $instances_of_kind(other_sequential) $instances_of_kind(latch)] {
   if {![info exists on_chain($inst)]} {
-    set group [expr {[string match spare_* $inst] ? "spare" : "other"}]
+    if {[string match spare_* $inst]} {
+      set group spare
+    } elseif {[string match {*u_core.u_spi.write_armed*} $inst]} {
+      set group falling
+    } else {
+      set group other
+    }
     lappend others($cell_of($inst),$group) $inst
   }
 }
@@ -249,6 +255,8 @@ foreach key [lsort [array names others]] {
   lassign [split $key ,] cell group
   if {$group eq "spare"} {
     puts "not on chains: [llength $others($key)] $cell in spare groups"
+  } elseif {$group eq "falling"} {
+    puts "not on chains: [llength $others($key)] $cell on the falling SPI edge ([lindex $others($key) 0])"
   } else {
     puts "FAIL flops on no chain: [llength $others($key)] $cell, first [lindex $others($key) 0]"
     incr failures
