@@ -786,18 +786,27 @@ All steps but s are whole numbers of cycles, so the output register rises at
 t_end + (14 + s + drop delay - FIRE_OFFSET) T. With FIRE_OFFSET = 15 that is t_prog + (s - 1) T. In RTL
 simulation, with no pad delay, the error is s - 1, in (-1, 0] cycle.
 
-In silicon the sort pad adds its clock-to-pin delay D, which the ``sort_out`` budget holds within one
-period. It is about 0.91 T (6.6 ns) at the slow corner and 0.41 T (3.0 ns) at the fast one. The error then
-lies in (-0.59, 0.91] cycle across the corners, leaving 0.41 cycle (3.0 ns) at the early end and 0.09 cycle
-(0.65 ns) at the late end.
+In silicon the sort pad adds its clock-to-pin delay D to the rising edge. The ``sort_out`` budget holds D
+under T less the 0.22 ns setup uncertainty at every corner. On the routed layouts D is 6.5 to 6.8 ns (0.90
+to 0.93 T) at the slow corner and 2.5 ns (0.34 T) at the fast one, so the error lies in (-0.66, 0.93] cycle
+across the corners.
 
 Two more terms shift s in silicon. The first is the delay of the crossing path from the count register to
 the first synchronizer flop. The second is the ``pix_clk`` insertion delay at the count register less the
-``clk`` insertion delay at that flop. Their sum moves the whole window later, by its own value. Held only by
-the crossings' 7 ns maximum delay, the path alone could add up to 0.96 cycle. So the count register and the
-first synchronizer flop stand side by side, and the sum of the path delay and the insertion difference must
-stay under 0.65 ns at the slow corner and above -3.0 ns at the fast one. We read both from the routed
-timing reports. The testbench measures the RTL window only.
+``clk`` insertion delay at that flop. Their sum moves the whole window by its own value, later when it is
+positive, and the flop's setup time moves it a little further. The late end stays within one cycle at every
+corner when the sum and the setup time together are at most zero, because the budget already keeps D under T
+less 0.22 ns. The early end needs the sum above -D, which is tightest at the fast corner, so the sum must
+stay above -2.3 ns, about 0.2 ns inside D there.
+
+The functional constraints hold the sum with a maximum delay of 0.22 ns and a minimum delay of -2.3 ns from
+the count register to the first synchronizer flop, both keeping the clock latencies. The maximum delay check
+takes off the same 0.22 ns uncertainty and the setup time, so every sign-off run checks both ends of the
+window at both corners. At the slow corner the minimum is stricter than the window needs, so hold repair may
+lengthen the path there. The ``clk`` tree is the deeper one, so the sum is negative and the window moves
+earlier. ``make pulse-window`` prints the path delay, the two insertion delays, their sum and D at both
+corners from a routed database, and fails when the pulse would leave its window. The testbench measures the
+RTL window only.
 
 The 80 ns equal 11 cycles only at the nominal frequencies. A pixel clock 1% slow would move each pulse 0.11
 cycle later, and crystal sources keep this far below 0.01 cycle.
@@ -812,13 +821,14 @@ it. The capture at a word's last rising edge reads only flops that ``spi_csn`` d
 register, the command and address, and a flop that arms the capture on the falling edge before that bit,
 where the pin timing holds ``spi_csn`` stable. So ``spi_csn`` rising right after the last bit, whose clear
 reaches the shift logic sooner than the SPI tree's clock (1.7 to 2.1 ns at the slow corner), cannot lose the
-write, and a word cut short before its last falling edge is never armed. In test mode the arming flop runs
-on ``clk`` with the rest of the port. At 20 MHz the core takes a write about 24 to 31 ns after the last
-rising edge, and the next word completes 32 bit periods (1.6 us) later. For reads, the 8 turnaround bits
-(400 ns at 20 MHz) cover the crossing and a wait of up to one tree walk. An answer that comes later than 30
-cycles after the address is complete is sent as zeros, and the tree read path waits at most one walk, well
-inside that. Each later word of a burst is fetched while the word before it is sent. MISO is launched on the
-rising ``spi_sclk`` edge, for the reason given under the port budgets.
+write, and a word cut short before its last falling edge is never armed. The arming flop is the one flop off
+the scan chains, because on the falling edge it would take its neighbour's bit in the same shift cycle. At
+20 MHz the core takes a write about 24 to 31 ns after the last rising edge, and the next word completes 32
+bit periods (1.6 us) later. For reads, the 8 turnaround bits (400 ns at 20 MHz) cover the crossing and a
+wait of up to one tree walk. An answer that comes later than 30 cycles after the address is complete is sent
+as zeros, and the tree read path waits at most one walk, well inside that. Each later word of a burst is
+fetched while the word before it is sent. MISO is launched on the rising ``spi_sclk`` edge, for the reason
+given under the port budgets.
 
 Memory BIST runs March C- over each SRAM's BIST port at ``clk``. It is started over SPI and accepted only
 while the pixel path is held in reset and the tree engine is idle. March C- makes ten accesses a word, so
@@ -915,11 +925,14 @@ delay in test mode as in operation.
 The ``shift`` mode's constraints leave scan_en free at the 40 ns period. With scan_en set to 1 only the
 shift paths would be timed, and capture would be timed in no mode. The ``clk`` and SPI trees are joined in
 test mode, so a capture path from a ``spi_sclk`` flop to a ``clk`` flop is an ordinary synchronous path
-that needs setup and hold, and it is timed at 40 ns and hold-repaired at both corners. The two trees of
-``clk`` and ``pix_clk`` reach their flops up to 1.5 ns apart although the pads are pulsed together, so the
-functional crossings between them keep their functional bounds and carry no hold check in test mode too. A
-pattern generator must treat the first stages of their synchronizers as unknown after a capture. Scan shift
-between the two trees passes through lockup latches, which hold each bit for half the period.
+that needs setup and hold, and it is timed at 40 ns and hold-repaired at both corners. The ``clk`` tree
+reaches its flops about 2.8 ns after the ``pix_clk`` tree at the slow corner and 1.2 ns after it at the fast
+one, although the pads are pulsed together. The functional crossings between the two trees keep their
+functional bounds in test mode, and only the data inputs of the synchronizers' first stages go without a
+hold check, so a pattern generator must treat those stages as unknown after a capture. Every other capture
+path between the trees is timed for hold and gets hold buffers, for example a FIFO word that the labeler's
+header and run registers or the pixel emitter's data register read through the FIFO read multiplexer. Scan
+shift between the two trees passes through lockup latches, which hold each bit for half the period.
 
 
 Resets
