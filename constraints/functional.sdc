@@ -66,18 +66,36 @@ set_false_path -hold -from $scan_inputs
 # Crossings between clk and pix_clk
 # The line and release counts and the error events cross as Gray codes into two-flop synchronizers, the
 # reset handshake crosses as levels, and FIFO words are read only after the line count that publishes them.
-# A bound below the core period keeps the bits of each Gray count within one destination cycle.
+# A bound below the core period keeps the bits of each Gray count within one destination cycle. The two
+# clocks are asynchronous, so no crossing has a hold relation, but the line count keeps its hold side for
+# the minimum delay below, which a false path would override.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_clk]
+set line_count [get_cells {u_core.u_line_rx.line_gray*}]
+set other_pixel_registers {}
+foreach register [all_registers -clock pix_clk] {
+  if {![string match {u_core.u_line_rx.line_gray*} [get_full_name $register]]} {
+    lappend other_pixel_registers $register
+  }
+}
+set_false_path -hold -from $other_pixel_registers -to [get_clocks clk]
 
 # Line count crossing
 # Every line stamp, and with it every sort pulse, counts from the cycle in which this count is first seen
-# in clk. Its path to the synchronizer is held to 1 ns so that the pulse error stays within one core cycle
-# at both corners, as the specification's derivation of the sort pulse error assumes.
-set_max_delay 1.0 -ignore_clock_latency -from [get_cells {u_core.u_line_rx.line_gray*}] \
-  -to [get_cells {u_core.u_line_rx.u_line_sync.first_stage*}]
+# in clk. The path delay plus the pix_clk insertion at the count register less the clk insertion at the
+# first synchronizer flop moves the pulse window by its own value, so these bounds keep both clock
+# latencies and hold that sum between -2.3 and 0.22 ns, as the specification's Sort pulse timing derives.
+# They also keep the bits of the count within one core cycle of each other. Before the tree is built the
+# insertion delays are not known, so synthesis and placement hold the path alone to 1 ns instead, which
+# puts the count register beside the synchronizer.
+set line_sync [get_cells {u_core.u_line_rx.u_line_sync.first_stage*}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_max_delay 0.22 -from $line_count -to $line_sync
+  set_min_delay -2.3 -from $line_count -to $line_sync
+} else {
+  set_max_delay 1.0 -ignore_clock_latency -from $line_count -to $line_sync
+}
 
 # Crossings between clk and spi_sclk
 # Requests cross as toggles into two-flop synchronizers. The held address and data wait in their registers

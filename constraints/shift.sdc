@@ -41,11 +41,13 @@ set_input_delay -clock pix_clk -max $tester_budget $west_bus
 set_input_delay -clock pix_clk -min 0.0 $west_bus
 
 # Crossings between clk and pix_clk
-# The functional crossings keep their functional bounds and carry no hold check, because the two trees
-# reach their flops up to 1.5 ns apart although the tester pulses both pads together, and the Gray counts,
-# synchronizers and held FIFO words are built for an unknown phase. Where a chain passes between the two
-# trees, a lockup latch open while the launching clock is low holds each bit for half the period, far
-# beyond that difference.
+# The functional crossings keep their functional bounds and carry no hold check in capture. The tester
+# pulses both pads together, but the clk tree reaches its flops about 2.8 ns after the pix_clk tree at the
+# slow corner, so a clk register that reads a FIFO word written at the capture edge, or a synchronizer's
+# first stage, may take the new value or the old. The integration notes name those registers, which a
+# pattern generator masks after a capture. Hold checks there would cost about 5,900 hold buffers behind
+# the FIFO words for a case that only capture meets. Where a chain passes between the two trees, a lockup
+# latch open while the launching clock is low holds each bit for half the period.
 # The bounds name registers, not clocks, so that the tester's inputs stay timed against the tree they
 # enter.
 set pixel_registers [all_registers -clock pix_clk]
@@ -54,5 +56,3 @@ set_max_delay 7.0 -ignore_clock_latency -from $pixel_registers -to $core_registe
 set_max_delay 7.0 -ignore_clock_latency -from $core_registers -to $pixel_registers
 set_false_path -hold -from $pixel_registers -to $core_registers
 set_false_path -hold -from $core_registers -to $pixel_registers
-set_max_delay 1.0 -ignore_clock_latency -from [get_cells {u_core.u_line_rx.line_gray*}] \
-  -to [get_cells {u_core.u_line_rx.u_line_sync.first_stage*}]

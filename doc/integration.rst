@@ -209,9 +209,18 @@ Each chain begins with a latch that is open while ``clk`` is high at its first f
 is taken at the next rising edge, and a change at the edge itself is never taken early. A chain of N flops
 gives back each bit N rising edges after it was taken. The chains are balanced across the clock trees, and
 a lockup latch, open while the launching clock is low, sits wherever a chain passes from one tree to
-another. The ``clk`` and ``pix_clk`` trees reach their flops up to 1.5 ns apart although the pads are
-pulsed together, so a pattern generator must treat the first stages of the synchronizers between them as
-unknown after a capture.
+another. The ``clk`` tree reaches its flops about 2.8 ns after the ``pix_clk`` tree at the slow corner,
+although the pads are pulsed together, and capture paths between the two trees have no hold check. After a
+capture a pattern generator must treat these ``clk`` registers as unknown:
+
+* the first stages of the synchronizers from ``pix_clk`` (``u_core.u_line_rx.*first_stage*``);
+* the labeler's registers that read FIFO words: ``u_core.u_labeler.header_pointer``, ``table_start``,
+  ``table_after``, ``table_runs``, ``reading`` and ``line_taken``;
+* the pixel emitter's data register, ``u_core.u_line_emitter.emit_data``.
+
+The ``pix_clk`` side's first stages (``u_core.u_line_rx.u_release_sync.first_stage``) are unknown in the same
+way. The list comes from the fan-out of the FIFO words to register data pins in the routed six-slot layout;
+the SPI arming flop, ``u_core.u_spi.write_armed``, is off the chains and unknown after a capture too.
 
 .. list-table:: Scan chains of the last layout (``make scan-shift`` on its netlist)
    :header-rows: 1

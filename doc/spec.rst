@@ -928,11 +928,12 @@ test mode, so a capture path from a ``spi_sclk`` flop to a ``clk`` flop is an or
 that needs setup and hold, and it is timed at 40 ns and hold-repaired at both corners. The ``clk`` tree
 reaches its flops about 2.8 ns after the ``pix_clk`` tree at the slow corner and 1.2 ns after it at the fast
 one, although the pads are pulsed together. The functional crossings between the two trees keep their
-functional bounds in test mode, and only the data inputs of the synchronizers' first stages go without a
-hold check, so a pattern generator must treat those stages as unknown after a capture. Every other capture
-path between the trees is timed for hold and gets hold buffers, for example a FIFO word that the labeler's
-header and run registers or the pixel emitter's data register read through the FIFO read multiplexer. Scan
-shift between the two trees passes through lockup latches, which hold each bit for half the period.
+functional bounds in test mode and carry no hold check, so after a capture the synchronizers' first stages
+and the ``clk`` registers that read FIFO words through the FIFO read multiplexer (the labeler's header and
+run registers and the pixel emitter's data register) may hold the old value or the new. A pattern generator
+masks them, as the integration notes list. Hold checks on those paths would have cost about 5,900 hold
+buffers in a trial layout. Scan shift between the two trees passes through lockup latches, which hold each
+bit for half the period.
 
 
 Resets

@@ -226,7 +226,8 @@ proc stitch_scan_chains {} {
   set tie_high_master [$db findMaster sg13g2_tiehi]
   set lockup_master [$db findMaster sg13g2_dllrq_1]
   set input_latch_master [$db findMaster sg13g2_dlhq_1]
-  set gate_master [$db findMaster sg13g2_and2_1]
+  # Each scan_out gate drives the wire from its chain's last flop to the pad, up to about 320 fF
+  set gate_master [$db findMaster sg13g2_and2_2]
   set lockups 0
   for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
     set data [pad_core_net scan_in\[$chain\] p2c]

@@ -27,6 +27,23 @@ $(CLOCK_REPORTS): clock-report-%:
 	  THREADS=$(REPORT_THREADS) CLOCK_REPORT=$(CLOCK_DIR)/clock_$*.rpt \
 	  $(PNR) -exit -log $(CLOCK_DIR)/clock_$*.log scripts/clock_report.tcl
 
+# Terms of the sort pulse window: the line count crossing's path delay, the pix_clk and clk insertion
+# delays at its two registers, their sum and the sort outputs' clock-to-pin delay, each corner in a session
+# of its own. A corner fails when the pulse would leave its one-cycle window.
+WINDOW_DB ?= $(PNR_DIR)/final.odb
+WINDOW_DIR ?= $(patsubst %/pnr,%,$(PNR_DIR))/pulse_window
+WINDOW_REPORTS := $(CLOCK_CORNERS:%=pulse-window-%)
+
+.PHONY: pulse-window $(WINDOW_REPORTS)
+pulse-window: $(WINDOW_REPORTS)
+	@grep -hE '^(line count|sort_out|pulse window) ' $(CLOCK_CORNERS:%=$(WINDOW_DIR)/window_%.rpt)
+
+$(WINDOW_REPORTS): pulse-window-%:
+	mkdir -p $(WINDOW_DIR)/$*
+	CORNER=$* LAYOUT_DB=$(WINDOW_DB) SDC=$(FUNC_SDC) FLOW_DIR=flow KIT_DIR=$(KIT_DIR) PNR_DIR=$(WINDOW_DIR)/$* \
+	  THREADS=$(REPORT_THREADS) WINDOW_REPORT=$(WINDOW_DIR)/window_$*.rpt \
+	  $(PNR) -exit -log $(WINDOW_DIR)/window_$*.log scripts/pulse_window.tcl
+
 # Overflowing gcells of global routing over the floorplan
 CONGESTION_REPORT ?= $(PNR_DIR)/groute_congestion.rpt
 CONGESTION_DEF ?= $(PNR_DIR)/groute.def
