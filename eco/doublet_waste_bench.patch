@@ -3,7 +3,7 @@ Apply with patch -p1 at the repository root, to a copy of the frozen tree.
 
 --- a/model/sdu_model_pkg.sv
 +++ b/model/sdu_model_pkg.sv
-@@ -938,7 +938,8 @@
+@@ -1014,7 +1014,8 @@
      bit doublet_waste;
  
      function new();

@@ -614,6 +614,25 @@ package sdu_model_pkg;
       return count;
     endfunction
 
+    // Pixel-path reset: open objects are abandoned with no decision or count and their banks are freed, and the
+    // first line used after it opens new objects
+    function void pixel_reset();
+      for (int s = 0; s < slots; s++)
+        if (slot_object[s] != null) begin
+          if (bank_owner[s] == slot_object[s]) begin
+            bank_claimed[s] = 1'b0;
+            bank_claim_unknown[s] = 1'b0;
+            bank_owner[s] = null;
+          end
+          slot_object[s] = null;
+          maybe_free_line[s] = -1000;
+          free_line[s] = -1000;
+        end
+      previous_first.delete();
+      previous_last.delete();
+      previous_label.delete();
+    endfunction
+
     // The bench tells when an object's crop bank is free again, as a window of times
     function void bank_freed(sdu_object owner, real early_ns, real late_ns);
       if (bank_owner[owner.slot] != owner)
@@ -866,7 +885,8 @@ package sdu_model_pkg;
           free_line[s] = maybe_free_line[s];
           released_slots++;
           released.push_back(s);
-          if (object.crop || object.crop_unknown) begin
+          // Only an object that opened with its bank frees it; a bankless one leaves a waiting crop's bank busy
+          if (bank_owner[s] == object && (object.crop || object.crop_unknown)) begin
             bank_free_early[s] = line.end_ns;
             bank_free_late[s] = line.end_ns + 2.0 * window_late_ns;
           end
@@ -923,6 +943,62 @@ package sdu_model_pkg;
       end
       decisions++;
       return decision;
+    endfunction
+  endclass
+
+  // Drop period after a list of drop_phase edges (interface, Drop period). It is 2,750 cycles after reset.
+  // The interval from the first edge after reset, or from an edge that ends a loss, is taken whatever its length.
+  // Any other interval is taken unless it is longer than twice the period in use, which raises a loss and keeps
+  // the period. An interval is a whole number of cycles either side of its length, and a loss test within a
+  // cycle of its bound goes both ways, so the model keeps every period that the edges allow.
+  class sdu_drop_period;
+    static function void range(real edge_ns[$], int count, real core_ns, output int low, output int high);
+      int period[$];
+      bit fresh[$];
+      int next_period[$];
+      bit next_fresh[$];
+      int measured[2];
+      int candidate;
+      bit loss;
+      bit known;
+      real cycles;
+      period.push_back(2750);
+      fresh.push_back(1'b1);
+      for (int i = 1; i < count && i < edge_ns.size(); i++) begin
+        cycles = (edge_ns[i] - edge_ns[i - 1]) / core_ns;
+        measured[0] = int'($floor(cycles));
+        measured[1] = int'($ceil(cycles));
+        next_period.delete();
+        next_fresh.delete();
+        foreach (period[s])
+          for (int m = 0; m < 2; m++)
+            for (int l = 0; l < 2; l++) begin
+              loss = l;
+              if (loss && measured[m] < 2 * period[s] - 1)
+                continue;
+              if (!loss && measured[m] > 2 * period[s] + 1)
+                continue;
+              candidate = (fresh[s] || !loss) ? measured[m] : period[s];
+              known = 1'b0;
+              foreach (next_period[n])
+                if (next_period[n] == candidate && next_fresh[n] == loss)
+                  known = 1'b1;
+              if (!known) begin
+                next_period.push_back(candidate);
+                next_fresh.push_back(loss);
+              end
+            end
+        period = next_period;
+        fresh = next_fresh;
+      end
+      low = period[0];
+      high = period[0];
+      foreach (period[s]) begin
+        if (period[s] < low)
+          low = period[s];
+        if (period[s] > high)
+          high = period[s];
+      end
     endfunction
   endclass
 

@@ -395,6 +395,101 @@ module sdu_model_selftest;
     expect_value("origin rounded down", labeler.closures[0].origin, 28);
   endtask
 
+  // Pixel reset, a merge that absorbs a bankless object, and an object absorbed after its 65th line
+  task automatic check_repairs();
+    sdu_tree tree;
+    sdu_labeler labeler;
+    sdu_object first_owner;
+    int none[$];
+    tree = new();
+    tree.node[0] = sdu_tree::leaf(1);
+
+    // objects open at a pixel reset give nothing, and the next line opens a new object in the same slot
+    labeler = new(8, tree);
+    labeler.label_line(make_line(0, '{30}, '{31}));
+    labeler.label_line(make_line(1, '{30}, '{31}));
+    labeler.pixel_reset();
+    expect_value("pixel reset open slots", labeler.open_slots(), 0);
+    expect_value("pixel reset frees the bank", labeler.bank_claimed[0], 0);
+    labeler.label_line(make_line(3, '{30}, '{33}));
+    expect_value("pixel reset no closure", labeler.closures.size(), 0);
+    expect_value("pixel reset new object slot", labeler.slot_object[0] != null ? labeler.slot_object[0].first_line : -1, 3);
+    expect_value("pixel reset new object crop", labeler.slot_object[0].crop, 1);
+    labeler.label_line(make_line(4, none, none));
+    expect_value("pixel reset new object area", labeler.closures[0].area, 4);
+    expect_value("pixel reset new object height", labeler.closures[0].height, 1);
+    expect_value("pixel reset counts nothing", labeler.decisions + labeler.released_slots + labeler.crop_drops, 1);
+
+    // every bank waits for its crop; a bankless object absorbed in slot 1 leaves bank 1 to its crop
+    labeler = new(2, tree);
+    labeler.label_line(make_line(0, '{0, 10}, '{1, 11}));
+    first_owner = labeler.bank_owner[1];
+    labeler.label_line(make_line(1, none, none));
+    labeler.label_line(make_line(2, '{20, 30}, '{21, 31}));
+    expect_value("bankless objects", labeler.crop_drops, 2);
+    labeler.label_line(make_line(3, '{20}, '{31}));
+    expect_value("bankless merge released", labeler.released_slots, 1);
+    labeler.label_line(make_line(4, '{20, 50}, '{31, 51}));
+    expect_value("object after a bankless merge slot", labeler.slot_object[1] != null ? labeler.slot_object[1].first_line : -1, 4);
+    expect_value("object after a bankless merge has no crop", labeler.slot_object[1].crop, 0);
+    expect_value("object after a bankless merge counted", labeler.crop_drops, 3);
+    expect_value("bank 1 still held for its crop", labeler.bank_owner[1] == first_owner, 1);
+    expect_value("bankless merge no ambiguity", labeler.ambiguities, 0);
+
+    // an object absorbed on the line after its 65th line is oversize
+    labeler = new(8, tree);
+    labeler.label_line(make_line(0, '{50}, '{52}));
+    first_owner = labeler.bank_owner[0];
+    labeler.label_line(make_line(1, '{10}, '{12}));
+    labeler.bank_freed(first_owner, 1100.0, 1200.0);
+    for (int n = 2; n <= 65; n++)
+      labeler.label_line(n == 65 ? make_line(n, '{10, 30}, '{12, 31}) : make_line(n, '{10}, '{12}));
+    expect_value("tall object in slot 1", labeler.slot_object[1] != null ? labeler.slot_object[1].first_line : -1, 1);
+    expect_value("new object in slot 0", labeler.slot_object[0] != null ? labeler.slot_object[0].first_line : -1, 65);
+    labeler.label_line(make_line(66, '{10}, '{31}));
+    expect_value("absorbed after its 65th line released", labeler.released_slots, 1);
+    expect_value("absorbed after its 65th line oversize", labeler.oversize_objects, 1);
+  endtask
+
+  // Drop period after edges at given cycles, with a 1 ns clock
+  task automatic expect_drop_period(string what, int cycles[$], int low, int high);
+    real edges[$];
+    int seen_low;
+    int seen_high;
+    foreach (cycles[i])
+      edges.push_back(real'(cycles[i]) + 0.5);
+    sdu_drop_period::range(edges, edges.size(), 1.0, seen_low, seen_high);
+    expect_value({what, " low"}, seen_low, low);
+    expect_value({what, " high"}, seen_high, high);
+  endtask
+
+  task automatic check_drop_period();
+    int cycles[$];
+    expect_drop_period("no edge", cycles, 2750, 2750);
+    cycles = '{1000};
+    expect_drop_period("one edge", cycles, 2750, 2750);
+    cycles = '{1000, 9008};
+    expect_drop_period("first interval of 8,008", cycles, 8008, 8008);
+    cycles = '{1000, 9008, 17016, 25024};
+    expect_drop_period("8,008 on", cycles, 8008, 8008);
+    cycles = '{1000, 1137, 1274, 1411};
+    expect_drop_period("137", cycles, 137, 137);
+    cycles = '{1000, 1137, 1274, 1411, 9000};
+    expect_drop_period("a loss keeps the period", cycles, 137, 137);
+    cycles = '{1000, 1137, 1274, 1411, 9000, 9900};
+    expect_drop_period("the interval after a loss is taken", cycles, 900, 900);
+    cycles = '{1000, 1137, 1274, 1411, 9000, 20000};
+    expect_drop_period("the interval after a loss is taken whatever its length", cycles, 11000, 11000);
+    cycles = '{1000, 1033, 1066, 1099, 2199, 3299, 4399};
+    expect_drop_period("33 to 1,100", cycles, 1100, 1100);
+    cycles = '{1000, 1033, 1066, 1099, 2199};
+    expect_drop_period("33 to 1,100 at the first long interval", cycles, 33, 33);
+    cycles = '{1000, 1100, 1300};
+    expect_drop_period("twice the period goes either way", cycles, 100, 200);
+    cycles = '{1000, 1100, 1290};
+    expect_drop_period("under twice the period", cycles, 190, 190);
+  endtask
+
   task automatic check_scheduler();
     sdu_scheduler scheduler;
     int result;
@@ -428,6 +523,8 @@ module sdu_model_selftest;
     check_merges();
     check_ignored();
     check_oversize_and_crop();
+    check_repairs();
+    check_drop_period();
     check_scheduler();
     $display("model self-test: %0d checks, %0d errors", checks, errors);
     if (errors == 0)

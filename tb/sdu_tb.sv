@@ -194,6 +194,7 @@ module sdu_tb;
   bit matched_depth[$];
   int matched_slot[$];
   int matched_origin[$];
+  bit matched_crop[$];
   real matched_sop_ns[$];
   real matched_end_ns[$];
   real first_crop_sop_ns = 1.0e30;
@@ -231,6 +232,9 @@ module sdu_tb;
   // West driver
   sdu_west_item west_queue[$];
   bit west_busy = 1'b0;
+
+  // Rising edges of irq
+  real irq_rises[$];
 
   // Drop phase
   real drop_period_ns = 1000.0;
@@ -340,46 +344,26 @@ module sdu_tb;
     drop_running = 1'b1;
   endtask
 
-  // Pulse width in cycles at a fire time, from the drop_phase edges the chip can have seen
+  // Pulse width in cycles at a fire time, from the drop_phase edges the chip can have seen. An edge within a few
+  // cycles of the fire may or may not have reached the width yet, so both are allowed.
   function automatic void width_range(real fire_ns, output int low, output int high);
     real seen[$];
-    int candidate[$];
-    real interval;
-    real earlier;
-    int count;
+    int period_low;
+    int period_high;
+    bit any;
     foreach (drop_edges[i])
       if (drop_edges[i] > reset_release_ns + 3.0 * period_ns && drop_edges[i] < fire_ns + period_ns)
         seen.push_back(drop_edges[i]);
+    any = 1'b0;
     for (int drop_last = 0; drop_last < 2; drop_last++) begin
-      count = seen.size() - drop_last;
       if (drop_last == 1 && (seen.size() == 0 || seen[$] < fire_ns - 6.0 * period_ns))
         continue;
-      if (count < 2) begin
-        candidate.push_back(DROP_PERIOD_START);
-      end
-      else begin
-        interval = seen[count - 1] - seen[count - 2];
-        candidate.push_back(int'($floor(interval / period_ns)));
-        candidate.push_back(int'($ceil(interval / period_ns)));
-        if (count >= 3) begin
-          earlier = seen[count - 2] - seen[count - 3];
-          if (interval > 1.9 * earlier) begin
-            candidate.push_back(int'($floor(earlier / period_ns)));
-            candidate.push_back(int'($ceil(earlier / period_ns)));
-          end
-        end
-        else if (interval > 1.9 * DROP_PERIOD_START * period_ns) begin
-          candidate.push_back(DROP_PERIOD_START);
-        end
-      end
-    end
-    low = candidate[0];
-    high = candidate[0];
-    foreach (candidate[i]) begin
-      if (candidate[i] < low)
-        low = candidate[i];
-      if (candidate[i] > high)
-        high = candidate[i];
+      sdu_drop_period::range(seen, seen.size() - drop_last, period_ns, period_low, period_high);
+      if (!any || period_low < low)
+        low = period_low;
+      if (!any || period_high > high)
+        high = period_high;
+      any = 1'b1;
     end
     low = low * pulse_width;
     high = high * pulse_width;
@@ -391,9 +375,12 @@ module sdu_tb;
   // Each frame is run by one process, so that its code stands once
   task automatic spi_frame(input bit [7:0] command, input int address, input bit [31:0] write_words[$], input int read_count,
                            output logic [31:0] read_words[$], input int stop_after_bits = -1,
-                           input real raise_after_ns = SCLK_HALF_NS, input real high_ns = CSN_HIGH_NS);
+                           input real raise_after_ns = SCLK_HALF_NS, input real high_ns = CSN_HIGH_NS,
+                           input bit raise_at_last_edge = 1'b0, input real last_edge_offset_ns = 0.0);
     sdu_spi_request request;
     request = new();
+    request.raise_at_last_edge = raise_at_last_edge;
+    request.last_edge_offset_ns = last_edge_offset_ns;
     request.command = command;
     request.address = address;
     request.write_words = write_words;
@@ -450,14 +437,29 @@ module sdu_tb;
         end
         spi_sclk = 1'b1;
         spi_last_rise_ns = $realtime;
-        #(SCLK_HALF_NS);
+        if (request.raise_at_last_edge && i + 1 == total && request.last_edge_offset_ns >= 0.0) begin
+          if (request.last_edge_offset_ns > 0.0)
+            #(request.last_edge_offset_ns);
+          spi_csn = 1'b1;
+          #(SCLK_HALF_NS - request.last_edge_offset_ns);
+        end
+        else begin
+          #(SCLK_HALF_NS);
+        end
         spi_sclk = 1'b0;
         if (i + 1 < total) begin
           spi_mosi = frame[i + 1];
-          #(SCLK_HALF_NS);
+          if (request.raise_at_last_edge && i + 2 == total && request.last_edge_offset_ns < 0.0) begin
+            #(SCLK_HALF_NS + request.last_edge_offset_ns);
+            spi_csn = 1'b1;
+            #(-request.last_edge_offset_ns);
+          end
+          else begin
+            #(SCLK_HALF_NS);
+          end
         end
       end
-      if (request.raise_after_ns > SCLK_HALF_NS)
+      if (request.raise_after_ns > SCLK_HALF_NS && !request.raise_at_last_edge)
         #(request.raise_after_ns - SCLK_HALF_NS);
       spi_csn = 1'b1;
       spi_mosi = 1'b0;
@@ -607,6 +609,33 @@ module sdu_tb;
     repeat (COUNTERS) words.push_back(32'd0);
     spi_write(ADDRESS_COUNTERS, words);
     take_baseline();
+  endtask
+
+  function automatic string counter_name(int index);
+    string names[COUNTERS];
+    names = '{"LOST_LINES", "MALFORMED_RUNS", "IGNORED_OBJECTS", "RELEASED_SLOTS", "CROP_DROPS", "RECORD_DROPS",
+              "LATE_DECISIONS", "QUEUE_OVERFLOWS", "DEPTH_FORCED", "OVERSIZE_OBJECTS", "DECISIONS", "LINES", "CLOSURE_DROPS"};
+    return names[index];
+  endfunction
+
+  // One counter as the chip and the model hold it now
+  task automatic read_counter(input int index, output int chip, output int model);
+    logic [31:0] value;
+    int count[COUNTERS];
+    spi_read1(ADDRESS_COUNTERS + index, value);
+    model_counts(count);
+    chip = value;
+    model = count[index];
+  endtask
+
+  // A counter's rise over a case against the model's
+  task automatic expect_counter_step(input int index, input int chip_before, input int model_before, input string what);
+    int chip;
+    int model;
+    read_counter(index, chip, model);
+    if (chip - chip_before != model - model_before)
+      fail($sformatf("%0s: %0s rose by %0d, expected %0d", what, counter_name(index), chip - chip_before,
+                     model - model_before));
   endtask
 
   task automatic check_irq_status(input bit [6:0] wanted, input bit [6:0] mask);
@@ -1147,6 +1176,7 @@ module sdu_tb;
     matched_depth.push_back(record.data[0][5]);
     matched_slot.push_back(record.slot());
     matched_origin.push_back(record.data[11]);
+    matched_crop.push_back(record.data[0][7]);
     matched_sop_ns.push_back(record.sop_ns);
     matched_end_ns.push_back(decision.closing_end_ns);
   endfunction
@@ -1232,6 +1262,18 @@ module sdu_tb;
 
   //==========================================================================================================
   // Sampling at every falling clk edge, between the chip's output changes
+
+  always @(posedge irq)
+    irq_rises.push_back($realtime);
+
+  function automatic int irq_rises_between(real from_ns, real to_ns);
+    int count;
+    count = 0;
+    foreach (irq_rises[i])
+      if (irq_rises[i] >= from_ns && irq_rises[i] < to_ns)
+        count++;
+    return count;
+  endfunction
 
   always @(negedge clk) begin
     if (started && $realtime > clk_origin_ns) begin
@@ -1976,8 +2018,83 @@ module sdu_tb;
 
     check_counters(12'hfff);
     check_irq_status(7'h00, 7'h7f);
+    bankless_merge_keeps_waiting_crop();
+    oversize_absorbed_after_65th();
+    check_counters(12'hfff);
     feature_probes();
     print_figure_decision();
+  endtask
+
+  // A merge that absorbs a bankless object leaves the slot's bank to the crop that waits in it. SLOTS objects
+  // close on one line and queue their crops, so every slot is free and every bank busy. Two objects then open
+  // without banks in slots 0 and 1 and join, so slot 1 is absorbed, and the object that opens on the next line
+  // must take slot 1 without a bank. The first crop of slot 1 is sent later and must hold its own pixels.
+  task automatic bankless_merge_keeps_waiting_crop();
+    sdu_plan plan;
+    int first;
+    int chip_before;
+    int model_before;
+    load_leaf_tree(1);
+    set_control(1'b1, 1'b0, 1'b1);
+    plan = new();
+    for (int y = 0; y < 2; y++)
+      for (int i = 0; i < slots; i++)
+        plan.add_run(y, 5 * i, 3, y, 200 + i);
+    plan.add_run(4, 52, 2, 0, 210);
+    plan.add_run(4, 58, 2, 0, 211);
+    plan.add_run(5, 52, 8, 1, 210);
+    plan.add_run(6, 52, 8, 2, 210);
+    plan.add_run(6, 10, 3, 0, 212);
+    plan.add_run(7, 10, 3, 1, 212);
+    void'(plan.at(9));
+    first = matched_line.size();
+    read_counter(COUNT_CROP_DROPS, chip_before, model_before);
+    send_and_drain(plan, 64, 400000.0);
+    set_control(1'b1, 1'b0, 1'b0);
+    expect_counter_step(COUNT_CROP_DROPS, chip_before, model_before, "merge absorbing a bankless object");
+    if (matched_line.size() != first + slots + 2)
+      fail($sformatf("merge absorbing a bankless object: %0d records, expected %0d", matched_line.size() - first,
+                     slots + 2));
+    else if (matched_slot[$] != 1 || matched_crop[$])
+      fail($sformatf("merge absorbing a bankless object: the next object's record has slot %0d and crop bit %0d, expected slot 1 without a crop",
+                     matched_slot[$], matched_crop[$]));
+  endtask
+
+  // An object absorbed on the line after its 65th line is oversize and counted. A crop keeps bank 0 busy while
+  // the tall object opens, so it takes slot 1. By its 65th line the crop has gone, so the new run there takes
+  // slot 0 and survives the merge on the next line. Lines are 72 cycles apart, so that the crop has left well
+  // before that line is labeled.
+  task automatic oversize_absorbed_after_65th();
+    sdu_plan plan;
+    real base;
+    int oversize_chip;
+    int oversize_model;
+    int released_chip;
+    int released_model;
+    int model_after;
+    int unused;
+    load_leaf_tree(1);
+    set_control(1'b1, 1'b0, 1'b1);
+    plan = new();
+    plan.add_run(0, 50, 3, 0, 220);
+    plan.add_column(3, 65, 10, 3, 221);
+    plan.add_run(67, 30, 2, 0, 222);
+    plan.add_run(68, 10, 22, 1, 222);
+    plan.add_run(69, 12, 2, 2, 222);
+    void'(plan.at(70));
+    read_counter(COUNT_OVERSIZE_OBJECTS, oversize_chip, oversize_model);
+    read_counter(COUNT_RELEASED_SLOTS, released_chip, released_model);
+    base = $realtime + 50.0;
+    west_plan(plan, base, 72);
+    wait_until_ns(base + (FIRST_SLOT_WORDS - 1) * pix_period_ns + 30.0 * 72.0 * period_ns);
+    set_control(1'b1, 1'b0, 1'b0);
+    drain(100000.0);
+    read_counter(COUNT_OVERSIZE_OBJECTS, unused, model_after);
+    if (model_after - oversize_model != 1)
+      fail($sformatf("bench: the model counts %0d oversize objects in the absorbed case, expected 1",
+                     model_after - oversize_model));
+    expect_counter_step(COUNT_OVERSIZE_OBJECTS, oversize_chip, oversize_model, "object absorbed on the line after its 65th");
+    expect_counter_step(COUNT_RELEASED_SLOTS, released_chip, released_model, "object absorbed on the line after its 65th");
   endtask
 
   // An object of 67 lines goes to waste. Its decision is forced at closure and waits for no walk, so it must come no
@@ -2340,6 +2457,7 @@ module sdu_tb;
     logic [31:0] value;
     real base;
     int period_cycles;
+    drop_period_after_reset();
     standard_setup(500, 1'b0, 1300.0);
     set_width(2);
     load_leaf_tree(2);
@@ -2386,6 +2504,124 @@ module sdu_tb;
 
     check_counters(12'hfff);
     print_figure_decision();
+  endtask
+
+  // A DROP_LOST interrupt comes this many cycles before or after its bound, for the synchronizer, the edge
+  // detector and the status and irq registers
+  localparam int LOSS_EARLY_CYCLES = 2;
+  localparam int LOSS_LATE_CYCLES = 10;
+
+  task automatic expect_drop_period(input int low, input int high, input string what);
+    logic [31:0] value;
+    spi_read1(ADDRESS_DROP_PERIOD, value);
+    if (value < low || value > high)
+      fail($sformatf("%0s: DROP_PERIOD reads %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  task automatic expect_drop_lost(input bit wanted, input string what);
+    logic [31:0] value;
+    spi_read1(ADDRESS_STATUS, value);
+    if (value[4] !== wanted)
+      fail($sformatf("%0s: STATUS.DROP_LOST reads %b, expected %b", what, value[4], wanted));
+  endtask
+
+  // With DROP_LOST alone enabled, irq rises once, twice the period in use after from_ns, and not before
+  task automatic expect_loss_irq(input real from_ns, input int period_cycles, input string what);
+    real bound_ns;
+    real early_ns;
+    real late_ns;
+    bound_ns = from_ns + 2.0 * period_cycles * period_ns;
+    early_ns = bound_ns - LOSS_EARLY_CYCLES * period_ns;
+    late_ns = bound_ns + LOSS_LATE_CYCLES * period_ns;
+    wait_until_ns(late_ns + period_ns);
+    foreach (irq_rises[i])
+      if (irq_rises[i] >= early_ns && irq_rises[i] < late_ns)
+        note($sformatf("%0s: irq rose %0.1f cycles after it", what, cycles_of(irq_rises[i] - from_ns)));
+    if (irq_rises_between(from_ns, early_ns) != 0 || irq_rises_between(early_ns, late_ns) != 1)
+      fail($sformatf("%0s: irq rose %0d times before %0d cycles and %0d times from then to %0d cycles, expected once, with DROP_LOST",
+                     what, irq_rises_between(from_ns, early_ns), 2 * period_cycles - LOSS_EARLY_CYCLES,
+                     irq_rises_between(early_ns, late_ns), 2 * period_cycles + LOSS_LATE_CYCLES));
+  endtask
+
+  // DROP_PERIOD from rst_n on, with drop_phase rising every 8,008 cycles (58.2 us), more than twice the 2,750
+  // cycles in use after reset. The loss test uses 2,750 until the second edge, so DROP_LOST sets 5,500 cycles
+  // after reset and again after the first edge, and each edge clears it. The interval from the first edge is
+  // taken whatever its length, so from the second edge DROP_PERIOD reads 8,008, no loss is flagged, and a pulse
+  // of width 2 lasts 16,016 cycles. The generator then steps to 33 cycles and on to 1,100, and the period must
+  // follow it. A reset ends the case.
+  task automatic drop_period_after_reset();
+    real first_edge_ns;
+    real second_edge_ns;
+    real quiet_ns;
+    int edges;
+    start_drop_phase(8008.0 * period_ns, reset_release_ns + 6000.0 * period_ns);
+    sacrificial_line();
+    configure(1'b1, 1'b0, 500, 2);
+    spi_write1(ADDRESS_IRQ_ENABLE, 32'h02);
+    load_leaf_tree(2);
+    if ($realtime > reset_release_ns + 5000.0 * period_ns)
+      fail("bench: the drop period case was set up too late");
+
+    // no edge since reset
+    expect_loss_irq(reset_release_ns, DROP_PERIOD_START, "no drop_phase edge after reset");
+    expect_drop_lost(1'b1, "5,500 cycles after reset with no drop_phase edge");
+    expect_drop_period(DROP_PERIOD_START, DROP_PERIOD_START, "before the first drop_phase edge");
+
+    // first edge: the loss ends, and the loss test still uses 2,750
+    while (drop_edges.size() == 0)
+      wait_cycles(20);
+    first_edge_ns = drop_edges[0];
+    wait_until_ns(first_edge_ns + 100.0 * period_ns);
+    expect_drop_lost(1'b0, "after the first drop_phase edge");
+    spi_write1(ADDRESS_IRQ_STATUS, 32'h02);
+    expect_loss_irq(first_edge_ns, DROP_PERIOD_START, "after the first drop_phase edge, the next one 8,008 cycles on");
+    expect_drop_period(DROP_PERIOD_START, DROP_PERIOD_START, "after one drop_phase edge");
+
+    // second edge on: 8,008, no loss, and a pulse of two periods
+    second_edge_ns = first_edge_ns + 8008.0 * period_ns;
+    wait_until_ns(second_edge_ns + 100.0 * period_ns);
+    expect_drop_period(8007, 8009, "from the second drop_phase edge, 8,008 cycles apart");
+    expect_drop_lost(1'b0, "after the second drop_phase edge");
+    spi_write1(ADDRESS_IRQ_STATUS, 32'h02);
+    quiet_ns = $realtime;
+    fork
+      send_and_drain(small_cell(20, 3), 64, 200000.0);
+      begin
+        wait_until_ns(second_edge_ns + 6000.0 * period_ns);
+        expect_drop_lost(1'b0, "6,000 cycles after the second drop_phase edge, 8,008 cycles apart");
+        wait_until_ns(second_edge_ns + 8108.0 * period_ns);
+        expect_drop_period(8007, 8009, "after three drop_phase edges, 8,008 cycles apart");
+
+        // the edge after the next comes 33 cycles on
+        drop_period_ns = 33.0 * period_ns;
+        edges = drop_edges.size();
+      end
+    join
+    while (drop_edges.size() < edges + 12)
+      wait_cycles(20);
+    if (irq_rises_between(quiet_ns, $realtime) != 0)
+      fail($sformatf("irq rose %0d times with DROP_LOST alone enabled after the second drop_phase edge",
+                     irq_rises_between(quiet_ns, $realtime)));
+    expect_drop_period(32, 34, "drop_phase every 33 cycles");
+
+    // 33 to 1,100 cycles without a stop
+    edges = drop_edges.size();
+    drop_period_ns = 1100.0 * period_ns;
+    while (drop_edges.size() < edges + 4)
+      wait_cycles(20);
+    wait_until_ns(drop_edges[$] + 1000.0 * period_ns);
+    expect_drop_period(1099, 1101, "a drop_phase generator gone from 33 to 1,100 cycles");
+    expect_drop_lost(1'b0, "1,000 cycles after an edge of a generator gone from 33 to 1,100 cycles");
+    send_and_drain(small_cell(30, 4), 64, 60000.0);
+    check_counters(12'hfff);
+
+    // the run goes on from a reset with drop_phase stopped, as from power-up
+    drop_running = 1'b0;
+    wait_cycles(10);
+    assert_reset();
+    #(RESET_NS);
+    release_reset();
+    wait_cycles(20);
   endtask
 
   //==========================================================================================================
@@ -2516,7 +2752,58 @@ module sdu_tb;
     fifo_release_burst();
     send_and_drain(small_cell(30, 11), 64, 30000.0);
     check_counters(12'hfff);
+    dense_lines_back_to_back();
+    check_counters(12'hfff);
     print_figure_decision();
+  endtask
+
+  // Three of the densest lines back to back after an idle bus, with pix_valid high at every pix_clk edge: lines of
+  // 66 words (31 single pixels at x = 0, 2 to 60 and a pair at 62 and 63), then lines of 65 words (32 single
+  // pixels, at odd x, even x, odd x). Their ENDs come 90.75 and 89.4 cycles apart, slower than the line rate, so
+  // every line must be carried. The objects close on an empty line well after them.
+  task automatic dense_lines_back_to_back();
+    sdu_plan plan;
+    bit [15:0] words[$];
+    int chip_before;
+    int model_before;
+    real from_ns;
+    logic [31:0] value;
+    string what;
+    for (int kind = 0; kind < 2; kind++) begin
+      what = kind == 0 ? "three 66-word lines back to back" : "three 65-word lines back to back";
+      spi_write1(ADDRESS_IRQ_STATUS, 32'h7f);
+      read_counter(COUNT_LOST_LINES, chip_before, model_before);
+      wait_cycles(200);
+      plan = new();
+      for (int n = 0; n < 3; n++) begin
+        if (kind == 0) begin
+          for (int x = 0; x <= 60; x += 2)
+            plan.add_run(n, x, 1, n, 240 + n);
+          plan.add_run(n, 62, 2, n, 240 + n);
+        end
+        else begin
+          for (int x = n % 2 == 0 ? 1 : 0; x < LINE_PIXELS; x += 2)
+            plan.add_run(n, x, 1, n, 243 + n);
+        end
+      end
+      from_ns = $realtime;
+      if (irq !== 1'b0)
+        fail($sformatf("%0s: irq high before the lines", what));
+      for (int n = 0; n < 3; n++) begin
+        plan.line[n].words(words);
+        if (words.size() != 66 - kind)
+          fail($sformatf("bench: %0s has a line of %0d words", what, words.size()));
+        west_line(words, from_ns);
+      end
+      wait_west_idle();
+      west_line('{16'h0000}, $realtime + 300.0 * period_ns);
+      drain(60000.0);
+      expect_counter_step(COUNT_LOST_LINES, chip_before, model_before, what);
+      spi_read1(ADDRESS_IRQ_STATUS, value);
+      if (value[IRQ_LOST_LINE] !== 1'b0 || irq_rises_between(from_ns, $realtime) != 0)
+        fail($sformatf("%0s: IRQ_STATUS.LOST_LINE reads %b and irq rose %0d times", what, value[IRQ_LOST_LINE],
+                       irq_rises_between(from_ns, $realtime)));
+    end
   endtask
 
   // Words leave the FIFO only as the emitter passes them, and an END only with column 63 of its line, which
@@ -2696,7 +2983,83 @@ module sdu_tb;
     drain(30000.0);
     send_and_drain(small_cell(20, 11), 64, 30000.0);
     check_counters(12'hfff);
+    pixel_reset_abandons_objects();
+    check_counters(12'hfff);
     print_figure_decision();
+  endtask
+
+  // A tree that sends the object of target to class 0 only when three of its features, from first on, are exactly
+  // the model's, and any other object to class 1 or 2
+  task automatic load_probe_tree(input sdu_plan target, input int first);
+    logic [23:0] code[FEATURES];
+    logic [47:0] nodes[$];
+    plan_codes(target, code);
+    nodes.push_back(split(20, 0, 4, 4));
+    nodes.push_back(leaf(0));
+    nodes.push_back(leaf(1));
+    nodes.push_back(leaf(2));
+    probe_chain(nodes, code, first, 3);
+    load_tree(nodes);
+  endtask
+
+  // PIXEL_RESET while objects are open, with the bus idle so that the last line waits at column 63. The objects
+  // that open after it must carry only their own pixels and lines: case A holds the new object's sums and x
+  // moments, case B its height and y moments.
+  task automatic pixel_reset_with_open_objects(input sdu_plan abandoned, input sdu_plan following, input string what);
+    west_plan(abandoned, $realtime + 50.0, 64);
+    wait_west_idle();
+    wait_cycles(300);
+    spi_write1(ADDRESS_CONTROL, control_word(1'b1, 1'b1, 1'b0, 1'b0));
+    pixel_words_dropped = 1'b1;
+    receiver.reset();
+    labeler.pixel_reset();
+    wait_cycles(100);
+    spi_write1(ADDRESS_CONTROL, control_word(1'b1, 1'b0, 1'b0, 1'b0));
+    receiver.reset();
+    pixel_words_dropped = 1'b0;
+    wait_cycles(100);
+    send_plan(following, 64);
+    drain(60000.0);
+    if (matched_class.size() == 0 || matched_class[$] != 0)
+      fail($sformatf("%0s: the record of the object after the pixel reset does not hold that object's own moments", what));
+  endtask
+
+  task automatic pixel_reset_abandons_objects();
+    sdu_plan abandoned;
+    sdu_plan following;
+    sdu_plan target;
+
+    // case A: a two-pixel object open in slot 0, then a four-pixel object of two lines
+    abandoned = new();
+    abandoned.add_run(1, 30, 2, 0, 230);
+    abandoned.add_run(2, 30, 2, 1, 230);
+    following = new();
+    following.add_run(1, 50, 4, 0, 231);
+    following.add_run(2, 50, 4, 1, 231);
+    void'(following.at(4));
+    target = new();
+    target.add_run(0, 50, 4, 0, 231);
+    target.add_run(1, 50, 4, 1, 231);
+    load_probe_tree(target, 0);
+    pixel_reset_with_open_objects(abandoned, following, "pixel reset, case A");
+
+    // case B: objects open in slots 0 and 1, then a one-line object in slot 0 and a nine-line one in slot 1
+    abandoned = new();
+    abandoned.add_run(1, 29, 2, 0, 232);
+    for (int y = 2; y < 6; y++) begin
+      abandoned.add_run(y, 30, 1, y - 1, 232);
+      abandoned.add_run(y, 53, 5, y - 2, 233);
+    end
+    following = new();
+    following.add_run(2, 48, 5, 0, 234);
+    target = new();
+    for (int y = 0; y < 9; y++) begin
+      following.add_run(3 + y, 22, 5, y, 235);
+      target.add_run(y, 22, 5, y, 235);
+    end
+    void'(following.at(13));
+    load_probe_tree(target, 3);
+    pixel_reset_with_open_objects(abandoned, following, "pixel reset, case B");
   endtask
 
   //==========================================================================================================
@@ -2857,6 +3220,7 @@ module sdu_tb;
     // a write followed at once by spi_csn, then read at once
     spi_write1(ADDRESS_DROP_DELAY, 1234);
     expect_register(ADDRESS_DROP_DELAY, 1234, 32'hffffffff, "DROP_DELAY right after spi_csn rose");
+    csn_at_last_edge();
 
     // counters clear on any write; IRQ_STATUS clears by ones
     sacrificial_line();
@@ -2909,6 +3273,62 @@ module sdu_tb;
     check_reset_values("after rst_n");
     check_tree_kept(16, "after rst_n");
     print_figure_decision();
+  endtask
+
+  // spi_csn rising right after the last rising spi_sclk edge of a word. At the slow corner the SPI flops take
+  // that edge 1.74 to 2.13 ns after the pin, through the pad, the test clock multiplexer and the SPI clock tree,
+  // while the clear from spi_csn reaches the shift logic sooner. This simulation has no such delays, so we raise
+  // spi_csn 2.2 ns before the edge, which is what the flops see when it rises with the edge at the pins. Rises 0
+  // and 1 ns after the edge are the pin timing itself. Each write must land whole, and a read frame ended the
+  // same way must write nothing, although its MOSI bits carry a word.
+  task automatic csn_at_last_edge();
+    real offsets[3];
+    logic [31:0] readback[$];
+    logic [31:0] enable_before;
+    logic [31:0] delay_before;
+    logic [47:0] node;
+    bit [31:0] words[$];
+    string when;
+    offsets = '{-2.2, 0.0, 1.0};
+
+    // nodes 120 to 123 hold known words first, since a read fetches the word after its last one
+    words.delete();
+    for (int n = 120; n < 124; n++) begin
+      tree.node[n] = sdu_tree::leaf(n % 4);
+      words.push_back(tree.node[n][31:0]);
+      words.push_back({16'd0, tree.node[n][47:32]});
+    end
+    spi_write(ADDRESS_TREE + 2 * 120, words);
+    foreach (offsets[k]) begin
+      when = $sformatf("spi_csn rising %0.1f ns from the last rising spi_sclk edge", offsets[k]);
+
+      // DROP_DELAY
+      words = {32'(3000 + 111 * k)};
+      spi_frame(8'h00, ADDRESS_DROP_DELAY, words, 0, readback, -1, SCLK_HALF_NS, CSN_HIGH_NS, 1'b1, offsets[k]);
+      expect_register(ADDRESS_DROP_DELAY, 3000 + 111 * k, 32'hffffffff, $sformatf("DROP_DELAY written with %0s", when));
+
+      // a tree node, whose high word writes it
+      node = {16'(16'h2a5c + k), 32'h9c3e_5a17 ^ 32'(k)};
+      node[41:40] = 2'b00;
+      words.delete();
+      words.push_back(node[31:0]);
+      words.push_back({16'd0, node[47:32]});
+      spi_frame(8'h00, ADDRESS_TREE + 2 * (120 + k), words, 0, readback, -1, SCLK_HALF_NS, CSN_HIGH_NS, 1'b1, offsets[k]);
+      tree.node[120 + k] = node;
+      spi_read(ADDRESS_TREE + 2 * (120 + k), 2, readback);
+      if (readback[0] !== node[31:0] || readback[1] !== {16'd0, node[47:32]})
+        fail($sformatf("tree node %0d written with %0s reads %04h%08h, written %012h", 120 + k, when, readback[1][15:0],
+                       readback[0], node));
+
+      // a read of IRQ_ENABLE, MOSI carrying a word that would set it and DROP_DELAY
+      spi_read1(ADDRESS_IRQ_ENABLE, enable_before);
+      spi_read1(ADDRESS_DROP_DELAY, delay_before);
+      words = {32'h0000_0a5a};
+      spi_frame(8'h80, ADDRESS_IRQ_ENABLE, words, 0, readback, -1, SCLK_HALF_NS, CSN_HIGH_NS, 1'b1, offsets[k]);
+      expect_register(ADDRESS_IRQ_ENABLE, enable_before, 32'hffffffff, $sformatf("IRQ_ENABLE after a read frame ended with %0s", when));
+      expect_register(ADDRESS_DROP_DELAY, delay_before, 32'hffffffff, $sformatf("DROP_DELAY after a read frame ended with %0s", when));
+    end
+    set_delay_mirror(3000 + 111 * 2);
   endtask
 
   // In test mode scan_en holds the clock gates open. The record queue's entries load only through their gates, so

@@ -173,6 +173,9 @@ package sdu_tb_pkg;
     int read_count;
     int stop_after_bits;
     real raise_after_ns;
+    // spi_csn rises this far from the last rising spi_sclk edge instead, before it when negative
+    bit raise_at_last_edge;
+    real last_edge_offset_ns;
     real high_ns;
     logic [31:0] read_words[$];
     bit done;
