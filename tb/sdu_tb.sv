@@ -2020,6 +2020,7 @@ module sdu_tb;
     check_irq_status(7'h00, 7'h7f);
     bankless_merge_keeps_waiting_crop();
     oversize_absorbed_after_65th();
+    oversize_in_every_slot();
     check_counters(12'hfff);
     feature_probes();
     print_figure_decision();
@@ -2095,6 +2096,32 @@ module sdu_tb;
                      model_after - oversize_model));
     expect_counter_step(COUNT_OVERSIZE_OBJECTS, oversize_chip, oversize_model, "object absorbed on the line after its 65th");
     expect_counter_step(COUNT_RELEASED_SLOTS, released_chip, released_model, "object absorbed on the line after its 65th");
+  endtask
+
+  // One oversize object in each slot at once, every slot counted once. SLOTS columns of 66 lines open
+  // together, one in each slot, and close together on line 66.
+  task automatic oversize_in_every_slot();
+    sdu_plan plan;
+    real base;
+    int oversize_chip;
+    int oversize_model;
+    int model_after;
+    int unused;
+    load_leaf_tree(1);
+    set_control(1'b1, 1'b0, 1'b0);
+    plan = new();
+    for (int s = 0; s < slots; s++)
+      plan.add_column(0, 66, 2 + 7 * s, 2, 230 + s);
+    void'(plan.at(68));
+    read_counter(COUNT_OVERSIZE_OBJECTS, oversize_chip, oversize_model);
+    base = $realtime + 50.0;
+    west_plan(plan, base, 72);
+    drain(100000.0);
+    read_counter(COUNT_OVERSIZE_OBJECTS, unused, model_after);
+    if (model_after - oversize_model != slots)
+      fail($sformatf("bench: the model counts %0d oversize objects with one in every slot, expected %0d",
+                     model_after - oversize_model, slots));
+    expect_counter_step(COUNT_OVERSIZE_OBJECTS, oversize_chip, oversize_model, "one oversize object in every slot");
   endtask
 
   // An object of 67 lines goes to waste. Its decision is forced at closure and waits for no walk, so it must come no
