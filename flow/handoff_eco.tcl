@@ -70,9 +70,10 @@ foreach iterm $moved_loads {
 # the OR in the group beside the waste output, the path from fire_doublet to sort_out[3] missed
 # setup by 1.3 ns at the slow corner on an earlier layout. We take the group whose AO21 lies
 # nearest to the farthest of the pins that it joins, of those whose AO21 is still free, and it
-# must lie within 200 um of each.
+# must lie within 250 um of each. On the layout after the function repairs the best group lies
+# 207 um from its farthest pin (179 um on release 1.0's), and the ECO path kept 0.89 ns of slack.
 set joined_pins [concat [$mask_net getFirstOutput] [$doublet_net getFirstOutput] $moved_loads]
-set spare_reach 200.0
+set spare_reach 250.0
 set spare_group ""
 set spare_distance 0.0
 foreach inst [$block getInsts] {
