@@ -222,27 +222,27 @@ The ``pix_clk`` side's first stages (``u_core.u_line_rx.u_release_sync.first_sta
 way. The list comes from the fan-out of the FIFO words to register data pins in the routed six-slot layout;
 the SPI arming flop, ``u_core.u_spi.write_armed``, is off the chains and unknown after a capture too.
 
-.. list-table:: Scan chains of the last layout (``make scan-shift`` on its netlist)
+.. list-table:: Scan chains of the six-slot layout of commit 0233267 (``make scan-shift`` on its netlist)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Latches, the input latch included
    * - 0
-     - 3,450
+     - 3,481
      - 2
    * - 1
-     - 3,451
+     - 3,482
      - 1
    * - 2
-     - 3,451
+     - 3,482
      - 3
    * - 3
-     - 3,451
+     - 3,482
      - 2
 
-That layout still clocked the pixel domain from ``clk`` in test mode, and its lockup latches follow that
-clocking, so the table is made again from the next layout.
+That layout misses setup by 34 ps at sign-off, so the layout that is handed over may give other lengths,
+and the table is made again from it.
 
 
 Hand-off views

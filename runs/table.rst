@@ -246,5 +246,15 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - SIGNOFF PASS sdu_chip_s8; DRC with extra rules, LVS 27 of 27 clean
      - 55.7% after repairs, cell area 1.81 mm2
      - 81,169 by the size check
+   * - repairs_layouts
+     - 0233267 (six slots and derivative), b137c9b (ECO); repaired sources
+     - final DEF of each, sign-off --only slack,electrical, function checks at f6d0050
+     - sdu_chip -0.034 ns (func and bist, slow, tree SRAM reads); sdu_chip_s8 0 ns
+     - sdu_chip -0.055; sdu_chip_s8 0.00
+     - +0.117 and +0.131 (fast)
+     - 0 router violations
+     - not run (no GDS); sdu_chip: slew of 2 pins over in shift
+     - 57.5% and 56.1% after repairs
+     - 74,802 and 81,979 by the synthesis count
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
