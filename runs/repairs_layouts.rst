@@ -85,7 +85,12 @@ The flow's own timing after the finish step gave 0.00 ns for the whole design, s
 read paths later than the flow; the gap was not measured path by path (``make timing-correlation`` was not
 run). The slew is on the net of ``_089684_``, an ``a22oi_1`` (the kit's only size)
 that drives 314 um to ``remap35209``, which the routed repair's ``repair_design`` pass would have buffered.
-Neither was repaired in this session.
+A trial on a copy of the same finished database (identical sha256) added ``repair_design`` and
+``repair_timing -setup`` to the timing ECO stage, with incremental routing. The design repair, on global
+route estimates, resized 138 cells and put 424 buffers into 404 nets, and the timing repair was taken back.
+Sign-off's slack check then read -0.571 ns (``u_crop_export.east_phase`` to ``offer_data[3]``, 22
+endpoints) and a ``sort_out[1]`` output 0.021 ns late, so the change was not kept. Neither miss was
+repaired in this session.
 
 The hand-off ECO was made again on the six-slot layout: the stage wires spare group spare_13, 207 um from
 the farthest pin that it joins (the stage's bound went from 200 to 250 um in b137c9b), reroutes 4 nets and
