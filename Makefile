@@ -31,6 +31,7 @@ CONGESTION_PICTURE ?= $(BUILD_DIR)/groute_congestion.png
 LAYOUT_PICTURE ?= $(BUILD_DIR)/layout_final.png
 # Outline of eight slots, derived in flow/floorplan.tcl
 LAYOUT_SETTINGS := CORE_WIDTH=1855.2 CORE_HEIGHT=2351.2
+ECO_EDITS := flow/eco_edits_s8.tcl
 else ifeq ($(PRODUCT),sdu_chip)
 SLOTS ?= 6
 BUILD_DIR := build

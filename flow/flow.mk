@@ -8,12 +8,14 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 BIST_SDC ?= constraints/bist.sdc
 OPENROAD ?= openroad
+# Edits of the timing ECO step, one list for each product
+ECO_EDITS ?= flow/eco_edits.tcl
 
 # A derivative's own outline and settings reach the steps as environment variables; each step's
 # default is release 1.0's value.
 LAYOUT_SETTINGS ?=
 LAYOUT_ENV = KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BIST_SDC=$(BIST_SDC) \
-  $(PNR_HOOKS) $(LAYOUT_SETTINGS)
+  ECO_EDITS=$(ECO_EDITS) $(PNR_HOOKS) $(LAYOUT_SETTINGS)
 
 # Inputs of each step
 CONSTRAINTS = $(FUNC_SDC) $(sort $(wildcard constraints/*.sdc))
@@ -24,7 +26,7 @@ CTS_INPUTS = flow/common.tcl flow/cts.tcl $(CONSTRAINTS)
 GROUTE_INPUTS = flow/common.tcl flow/route.tcl $(CONSTRAINTS)
 ROUTED_INPUTS = flow/common.tcl flow/droute.tcl $(PNR_HOOK_FILES) $(CONSTRAINTS)
 FINISHED_INPUTS = flow/common.tcl flow/finish.tcl $(PNR_HOOK_FILES) $(CONSTRAINTS)
-FINAL_INPUTS = flow/common.tcl flow/eco.tcl flow/eco_edits.tcl $(PNR_HOOK_FILES) $(CONSTRAINTS)
+FINAL_INPUTS = flow/common.tcl flow/eco.tcl $(ECO_EDITS) $(PNR_HOOK_FILES) $(CONSTRAINTS)
 
 # A step runs again when the content of its inputs changes, not their dates, so that a
 # new checkout over an old build folder redoes only what changed. Each step's inputs
