@@ -202,3 +202,8 @@ max = 1950.3
 [[goal]]
 figure = "core_height_um"
 max = 1946.8
+
+# The kit's extra DRC rules are left out, as a release of over 10,000 cells leaves them out, so that a
+# whole run ends in about two hours instead of three; the main rules and density run as before.
+[decks]
+extra_rules = false

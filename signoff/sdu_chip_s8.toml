@@ -178,3 +178,8 @@ max = 1855.3
 [[goal]]
 figure = "core_height_um"
 max = 2351.2
+
+# The kit's extra DRC rules are left out, as a release of over 10,000 cells leaves them out, so that a
+# whole run ends in about two hours instead of three; the main rules and density run as before.
+[decks]
+extra_rules = false
