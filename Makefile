@@ -61,7 +61,7 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 # The project's own checks that make signoff runs after the sign-off command; other includes add theirs
 SIGNOFF_CHECKS ?= $(FLOORPLAN_CHECK_TARGET) reset-unknowns scan-shift check-supply check-cells \
   check-floorplan-case reset-unknowns-fault scan-shift-case check-supply-case check-cells-case \
-  handoff check-handoff-case check-pin-list check-pin-list-case
+  handoff check-handoff-case check-pin-list check-pin-list-case pulse-window pulse-window-case
 
 include tools/tools.mk
 -include flow/flow.mk

@@ -11,6 +11,17 @@ if {![file isfile $layout_db]} {
 set report_file $::env(WINDOW_REPORT)
 file delete $report_file
 
+# A case of the check: WINDOW_CASE_CLK_SHIFT_NS moves every clk insertion by that many ns, as a core
+# tree that much earlier (negative) or later would, so that the verdict can be seen to fail.
+set clk_shift 0.0
+if {[info exists ::env(WINDOW_CASE_CLK_SHIFT_NS)]} {
+  set clk_shift $::env(WINDOW_CASE_CLK_SHIFT_NS)
+  if {![string is double -strict $clk_shift]} {
+    error "WINDOW_CASE_CLK_SHIFT_NS is not a number: '$clk_shift'"
+  }
+  puts "case: clk insertion moved by $clk_shift ns"
+}
+
 set corners [list $corner]
 source [file join $::env(FLOW_DIR) common.tcl]
 read_db $layout_db
@@ -71,7 +82,7 @@ foreach stage $first_stages {
   }
   set register [get_cells -of_objects [get_property [lindex $ends 0] startpoint]]
   set pixel_insertion [edge_arrival [clock_pin $register] $data]
-  set core_insertion [edge_arrival [clock_pin $stage] $capture]
+  set core_insertion [expr {[edge_arrival [clock_pin $stage] $capture] + $clk_shift}]
   set arrivals [list [get_property $stage_data arrival_${data}_rise] [get_property $stage_data arrival_${data}_fall]]
   set path [expr {[tcl::mathfunc::$data {*}$arrivals] - $pixel_insertion}]
   set sum [expr {$path + $pixel_insertion - $core_insertion}]

@@ -34,7 +34,7 @@ WINDOW_DB ?= $(PNR_DIR)/final.odb
 WINDOW_DIR ?= $(patsubst %/pnr,%,$(PNR_DIR))/pulse_window
 WINDOW_REPORTS := $(CLOCK_CORNERS:%=pulse-window-%)
 
-.PHONY: pulse-window $(WINDOW_REPORTS)
+.PHONY: pulse-window pulse-window-case $(WINDOW_REPORTS)
 pulse-window: $(WINDOW_REPORTS)
 	@grep -hE '^(line count|sort_out|pulse window) ' $(CLOCK_CORNERS:%=$(WINDOW_DIR)/window_%.rpt)
 
@@ -43,6 +43,26 @@ $(WINDOW_REPORTS): pulse-window-%:
 	CORNER=$* LAYOUT_DB=$(WINDOW_DB) SDC=$(FUNC_SDC) FLOW_DIR=flow KIT_DIR=$(KIT_DIR) PNR_DIR=$(WINDOW_DIR)/$* \
 	  THREADS=$(REPORT_THREADS) WINDOW_REPORT=$(WINDOW_DIR)/window_$*.rpt \
 	  $(PNR) -exit -log $(WINDOW_DIR)/window_$*.log scripts/pulse_window.tcl
+
+# The same check must fail at the slow corner when the core tree is 7.3 ns (a period) earlier, and at the
+# fast corner when it is 7.3 ns later
+pulse-window-case:
+	@failed=0; \
+	for case in slow:-7.3 fast:7.3; do \
+	  corner=$${case%%:*}; shift=$${case#*:}; \
+	  mkdir -p $(WINDOW_DIR)/case_$$corner; \
+	  if CORNER=$$corner LAYOUT_DB=$(WINDOW_DB) SDC=$(FUNC_SDC) FLOW_DIR=flow KIT_DIR=$(KIT_DIR) \
+	    PNR_DIR=$(WINDOW_DIR)/case_$$corner THREADS=$(REPORT_THREADS) WINDOW_CASE_CLK_SHIFT_NS=$$shift \
+	    WINDOW_REPORT=$(WINDOW_DIR)/case_$$corner.rpt \
+	    $(PNR) -exit -log $(WINDOW_DIR)/case_$$corner.log scripts/pulse_window.tcl > /dev/null; then \
+	    echo "pulse-window-case: the $$corner case (clk $$shift ns) was not caught"; failed=1; \
+	  elif grep -q "^pulse window $$corner: MISSED" $(WINDOW_DIR)/case_$$corner.rpt; then \
+	    echo "pulse-window-case: the $$corner case (clk $$shift ns) was caught"; \
+	  else \
+	    echo "pulse-window-case: the $$corner case (clk $$shift ns) stopped without a verdict"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # Overflowing gcells of global routing over the floorplan
 CONGESTION_REPORT ?= $(PNR_DIR)/groute_congestion.rpt
