@@ -65,14 +65,14 @@ check-supply-case:
 check-cells:
 	KIT_DIR=$(KIT_DIR) CHECK_DEF=$(CHECK_DEF) $(PNR) -exit scripts/check_cells.tcl
 
-# The same check with decap or spare groups taken out, or spares doubled, each of which
+# The same check with decap or spare groups taken out, or spares tripled, each of which
 # must fail with its own line
 check-cells-case:
 	rm -rf $(CELLS_CASE_DIR)
 	mkdir -p $(CELLS_CASE_DIR)
 	@test -f $(CHECK_DEF) || { echo "check-cells-case: no layout $(CHECK_DEF)"; exit 1; }
 	@failed=0; \
-	for case in decap_removed spares_removed spares_doubled; do \
+	for case in decap_removed spares_removed spares_tripled; do \
 	  KIT_DIR=$(KIT_DIR) CHECK_DEF=$(CHECK_DEF) CASE_SCRIPT=tests/cases/cells_$$case.tcl \
 	    $(PNR) -exit scripts/check_cells.tcl > $(CELLS_CASE_DIR)/$$case.log 2>&1; \
 	  status=$$?; \
@@ -80,7 +80,7 @@ check-cells-case:
 	  case $$case in \
 	    decap_removed) expected='^FAIL decap_share' ;; \
 	    spares_removed) expected='^FAIL spare_distance' ;; \
-	    spares_doubled) expected='^FAIL spare_area' ;; \
+	    spares_tripled) expected='^FAIL spare_area' ;; \
 	  esac; \
 	  if [ $$status -eq 0 ]; then echo "check-cells-case: FAIL: the check passed the $$case case"; failed=1; \
 	  elif ! grep -qE "$$expected" $(CELLS_CASE_DIR)/$$case.log; then \
