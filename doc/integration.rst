@@ -222,27 +222,31 @@ The ``pix_clk`` side's first stages (``u_core.u_line_rx.u_release_sync.first_sta
 way. The list comes from the fan-out of the FIFO words to register data pins in the routed six-slot layout;
 the SPI arming flop, ``u_core.u_spi.write_armed``, is off the chains and unknown after a capture too.
 
-.. list-table:: Scan chains of the six-slot layout of commit 0233267 (``make scan-shift`` on its netlist)
+.. list-table:: Scan chains of the layouts of the repaired sources (``make scan-shift`` on each final netlist)
    :header-rows: 1
 
    * - Chain
-     - Flops
-     - Latches, the input latch included
+     - ``sdu_chip`` flops (commit d64ac2d)
+     - ``sdu_chip_s8`` flops (commit 07da47a)
+     - Latches, the input latch included (both)
    * - 0
      - 3,481
+     - 3,883
      - 2
    * - 1
      - 3,482
+     - 3,884
      - 1
    * - 2
      - 3,482
+     - 3,884
      - 3
    * - 3
      - 3,482
+     - 3,884
      - 2
 
-That layout misses setup by 34 ps at sign-off, so the layout that is handed over may give other lengths,
-and the table is made again from it.
+``sdu_chip_eco`` keeps ``sdu_chip``'s chains, since its change is in metal alone.
 
 
 Hand-off views

@@ -14,12 +14,12 @@ SPI arming flop and the clock tree
 The first form of the SPI repair gave the arming flop a clock mux of its own (falling SPI edge in
 function, ``clk`` in test mode). The clock tree builder balanced that second gated branch on ``clk``
 against the rest of the tree, and the derivative's ``clk`` tree spread over 1.2 ns where it had spread over
-0.4 to 0.5 ns::
+0.4 to 0.5 ns (latency range and skew at the tree step, ``clk``):
 
-  release 1.1 sources   Latency 3966.1 - 4452.1 ps, skew 486.0 ps   (cts.log, clk)
-  own mux               Latency 3630.0 - 4848.2 ps, skew 1218.2 ps
-  SPI repair left out   Latency 4334.9 - 4768.6 ps, skew 433.6 ps
-  inverted SPI clock    Latency 4135.0 - 4654.1 ps, skew 519.1 ps
+- release 1.1 sources: 3,966.1 to 4,452.1 ps, skew 486.0 ps;
+- own mux: 3,630.0 to 4,848.2 ps, skew 1,218.2 ps;
+- SPI repair left out: 4,334.9 to 4,768.6 ps, skew 433.6 ps;
+- inverted SPI clock: 4,135.0 to 4,654.1 ps, skew 519.1 ps.
 
 With the mux the derivative's finished layout missed setup by 0.47 ns in the flow's timing, from
 ``u_crop_export.taken_toggle`` (``east_clk``, 8.17 ns insertion) to ``offer_data`` (``clk``, 4.46 ns). The
@@ -31,12 +31,10 @@ Router crash in the routed repair
 
 With the repaired sources the router's repair on extracted wires stopped with an internal error in the
 ``repair_design`` pass of its rounds of a few cells, in the derivative's finish step and in the six-slot
-product's routed step, also with the arming flop's clock net held::
+product's routed step, also with the arming flop's clock net held (an index out of bounds inside the tool;
+tools/README.rst gives its message).
 
-  [CRITICAL LPN-0009] internal error: panicked at crates/lp-opt/src/buf/sites.rs:98:64:
-  index out of bounds: the len is 516 but the index is 516
-
-The hook now runs that repair with ``-skip_design`` (669763f, tools/README.rst). Both products then reached
+The hook now runs that repair without that pass (669763f, tools/README.rst). Both products then reached
 their final DEFs. Without that pass the six-slot trial's ``scan_out[2]`` gate drove 320.6 fF at 2.82 ns
 slew in sign-off's electrical check (limits 300 fF and 2.5 ns), so the scan script places ``and2_2`` gates
 at the chains' ends (0233267).
