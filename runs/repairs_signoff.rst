@@ -191,9 +191,29 @@ group; it adds two since 1828e84, and ``make s8-check-cells-case`` caught it on 
 -0.753 ns and +0.821 cycle at the slow corner, -0.650 ns and -0.742 cycle at the fast one, both cases
 caught.
 
+Layout steps against sign-off
+-----------------------------
+
+``make timing-correlation`` after the runs, at 541eea4, with each run's out folder: the router's timing of
+the final database (``CORRELATION_DB=build/pnr/final.odb`` for ``sdu_chip``, whose ECO step changed the
+SRAM's clock after the last repair; the finished database for ``sdu_chip_s8``, whose ECO step changed
+nothing) at sign-off's worst 100 endpoints of each mode, corner and check. d is the steps' slack less
+sign-off's::
+
+  sdu_chip     mode   corner check   ends found  worst so worst flow  mean d   min d   max d
+               func   slow  setup    100   100     0.106      0.167   0.066  -0.035   0.160
+               func   fast  hold     100   100     0.117      0.167   0.051   0.001   0.117
+               shift  fast  hold     100   100     0.117      0.167   0.052   0.001   0.117
+  sdu_chip_s8  func   slow  setup    100   100     0.052      0.043   0.010  -0.107   0.108
+               func   fast  hold     100   100     0.131      0.163   0.041   0.001   0.111
+               shift  fast  hold     100   100     0.131      0.163   0.041   0.001   0.111
+
+bist equals func in both. The steps' setup at the slow corner is up to 0.160 ns better than sign-off's on
+``sdu_chip``, over the finish step's repair margin of 0.12 ns, and up to 0.108 ns on the derivative; hold at
+the fast corner is up to 0.117 ns better, within the hold margin of 0.15 ns.
+
 Not checked
 -----------
 
-No run compared the layout steps' timing with sign-off's on these layouts (``make timing-correlation``).
 The kit's extra DRC rules were not run. No ``--release`` run was made, so the record check compared
 nothing: each run wrote its figures to ``runs/signoff.csv``.
