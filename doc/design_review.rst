@@ -224,12 +224,12 @@ errors, resets, reset_sweep, registers, and bist with +sram_fault), or the flow 
        64 cycles, one long line followed by shorter ones brings ENDs closer than 64 cycles, and the emitter
        trails for as long as lines keep coming at that rate, since emission takes exactly 64 cycles a line.
        The bound of about 70 cycles for the end of the last line's emission then does not hold. A long
-       last line and an empty closing line give a decision at 89 cycles, against at most 65 with ENDs 64
+       last line and an empty closing line give a decision at 87 cycles, against at most 62 with ENDs 64
        cycles apart, and an earlier line schedule gave 138, beyond the 120-cycle target.
      - The line rate is defined by END words, each launched at least 64 cycles after the one before. The
-       emitter then does not trail, and the largest latency measured is 65 cycles. Lines scheduled by their
+       emitter then does not trail, and the largest latency measured is 62 cycles. Lines scheduled by their
        starts are listed as a known limitation in the specification.
-     - The latency run's start-scheduled case, reported as a note (89 cycles) and not judged.
+     - The latency run's start-scheduled case, reported as a note (87 cycles) and not judged.
      - latency
    * - D1
      - serious
