@@ -3225,6 +3225,7 @@ module sdu_tb;
     words = {32'h22};
     spi_frame(8'h00, ADDRESS_IRQ_ENABLE, words, 0, readback, 32 + 31);
     expect_register(ADDRESS_IRQ_ENABLE, 32'hd5, 32'hffffffff, "IRQ_ENABLE after a cut write");
+    word_cut_after_31st_bit();
 
     // tree load and read-back in bursts
     for (int n = 0; n < 16; n++) begin
@@ -3356,6 +3357,41 @@ module sdu_tb;
       expect_register(ADDRESS_DROP_DELAY, delay_before, 32'hffffffff, $sformatf("DROP_DELAY after a read frame ended with %0s", when));
     end
     set_delay_mirror(3000 + 111 * 2);
+  endtask
+
+  // A burst write to IRQ_ENABLE and DROP_DELAY, cut after the 31st bit of its DROP_DELAY word, with spi_csn
+  // rising after the falling spi_sclk edge that follows that bit. The next frame, a read or a write elsewhere,
+  // must not complete the cut word with its own first bit, while the IRQ_ENABLE word before it stays written.
+  task automatic word_cut_after_31st_bit();
+    real rise_ns[3];
+    logic [31:0] earlier[$];
+    logic [31:0] unused[$];
+    bit [31:0] words[$];
+    string when;
+    rise_ns = '{5.0, 25.0, 400.0};
+    spi_read(ADDRESS_IRQ_ENABLE, 3, earlier);
+    foreach (rise_ns[k]) begin
+      for (int second_write = 0; second_write < 2; second_write++) begin
+        when = $sformatf("a word cut after its 31st bit, spi_csn %0.0f ns after the falling edge, then a %0s frame",
+                         rise_ns[k], second_write ? "write" : "read");
+        words = {32'h0000_005a, 32'h0000_1770};
+        spi_frame(8'h00, ADDRESS_IRQ_ENABLE, words, 0, unused, 32 + 32 + 31, SCLK_HALF_NS + rise_ns[k]);
+        if (second_write)
+          spi_write1(ADDRESS_PULSE_WIDTH, 32'd9);
+        else
+          expect_register(ADDRESS_IRQ_ENABLE, 32'h5a, 32'hffffffff, $sformatf("IRQ_ENABLE after %0s", when));
+        expect_register(ADDRESS_DROP_DELAY, earlier[1], 32'hffffffff, $sformatf("DROP_DELAY after %0s", when));
+        if (second_write) begin
+          expect_register(ADDRESS_PULSE_WIDTH, 32'd9, 32'hffffffff, $sformatf("PULSE_WIDTH written by the frame after %0s", when));
+          expect_register(ADDRESS_IRQ_ENABLE, 32'h5a, 32'hffffffff, $sformatf("IRQ_ENABLE after %0s", when));
+        end
+
+        // restore all three, so that each case starts from the same values
+        words = {earlier[0], earlier[1], earlier[2]};
+        spi_write(ADDRESS_IRQ_ENABLE, words);
+      end
+    end
+    set_delay_mirror(earlier[1]);
   endtask
 
   // In test mode scan_en holds the clock gates open. The record queue's entries load only through their gates, so
