@@ -20,6 +20,11 @@ create_clock -name pix_clk -period 10.0 [get_ports pix_clk]
 set spi_period 50.0
 create_clock -name spi_sclk -period $spi_period [get_ports spi_sclk]
 
+# SPI frame start clock
+# spi_csn falling clocks the register port's frame parity. The clock is defined on the parity's own clock
+# mux, so that it reaches that flop alone and the pad input stays a port timed against spi_sclk.
+create_clock -name spi_frame -period $spi_period [get_pins {*u_spi*u_frame_start_mux*u_mux/X}]
+
 # Mode
 # Test mode and scan shift are off, so every domain runs on its own clock and the clock gates follow
 # their enables.
@@ -105,3 +110,11 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clo
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+
+# Crossing from the SPI frame start
+# The parity flips as spi_csn falls while spi_sclk is idle, and the arming and capture flops read it at
+# the frame's edges, the first of them 60% of a period (30 ns) or more later under the pin timing. The
+# bound keeps it settled well before that edge, and there is no hold relation, since spi_sclk has no edge
+# near a falling spi_csn.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks spi_sclk]

@@ -220,7 +220,8 @@ capture a pattern generator must treat these ``clk`` registers as unknown:
 
 The ``pix_clk`` side's first stages (``u_core.u_line_rx.u_release_sync.first_stage``) are unknown in the same
 way. The list comes from the fan-out of the FIFO words to register data pins in the routed six-slot layout;
-the SPI arming flop, ``u_core.u_spi.write_armed``, is off the chains and unknown after a capture too.
+the SPI port's ``u_core.u_spi.write_armed``, ``write_armed_parity`` and ``frame_start_parity`` are off the
+chains and unknown after a capture too.
 
 .. list-table:: Scan chains of the layouts of the repaired sources (``make scan-shift`` on each final netlist)
    :header-rows: 1

@@ -457,10 +457,7 @@ We number a frame's bits from 0 at the first rising edge.
 
 In a write, each complete 32-bit word is written, and the address increments after each word. A word cut
 short by ``spi_csn`` rising is not written, and the words before it stay written. A write completed at the
-last bit is taken even when ``spi_csn`` rises right after that bit. The chip arms that capture on the
-falling ``spi_sclk`` edge before the last bit, so a word cut short after its 31st bit must see ``spi_csn``
-rise before the next falling edge, as the pin timing asks. If ``spi_csn`` rises later, the word is written
-when the next frame starts, with that frame's first bit as its last.
+last bit is taken even when ``spi_csn`` rises right after that bit.
 
 In a read, ``spi_miso`` carries the words at the address and the following ones. The chip launches the bit
 for frame bit n on the rising edge of bit n - 1, and the master samples it on the rising edge of bit n, the

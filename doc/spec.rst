@@ -815,20 +815,25 @@ cycle later, and crystal sources keep this far below 0.01 cycle.
 Register port and memory BIST
 =============================
 
-The register port is SPI mode 0 at up to 20 MHz. The shift logic runs on ``spi_sclk``, and the registers
-live in ``clk``. A completed write is held in a register that only ``rst_n`` resets until the core has taken
-it. The capture at a word's last rising edge reads only flops that ``spi_csn`` does not clear: the shift
-register, the command and address, and a flop that arms the capture on the falling edge before that bit,
-where the pin timing holds ``spi_csn`` stable. So ``spi_csn`` rising right after the last bit, whose clear
-reaches the shift logic sooner than the SPI tree's clock (1.7 to 2.1 ns at the slow corner), cannot lose the
-write, and a word cut short before its last falling edge is never armed. The arming flop is the one flop off
-the scan chains, because on the falling edge it would take its neighbour's bit in the same shift cycle. At
-20 MHz the core takes a write about 24 to 31 ns after the last rising edge, and the next word completes 32
-bit periods (1.6 us) later. For reads, the 8 turnaround bits (400 ns at 20 MHz) cover the crossing and a
-wait of up to one tree walk. An answer that comes later than 30 cycles after the address is complete is sent
-as zeros, and the tree read path waits at most one walk, well inside that. Each later word of a burst is
-fetched while the word before it is sent. MISO is launched on the rising ``spi_sclk`` edge, for the reason
-given under the port budgets.
+The register port is SPI mode 0 at up to 20 MHz. The shift logic runs on ``spi_sclk``, and the registers live
+in ``clk``. A completed write is held in a register that only ``rst_n`` resets until the core has taken it.
+The capture at a word's last rising edge reads only flops that ``spi_csn`` does not clear: the shift register,
+the command and address, and a flop that arms the capture on the falling edge before that bit, where the pin
+timing holds ``spi_csn`` stable. So ``spi_csn`` rising right after the last bit, whose clear reaches the shift
+logic sooner than the SPI tree's clock (1.7 to 2.1 ns at the slow corner), cannot lose the write. A word cut
+short before its last falling edge is never armed. A word cut after its 31st bit is armed, but an arming holds
+only within its frame. A parity flop flips as ``spi_csn`` falls, on a clock of its own that the pin timing
+places well away from the ``spi_sclk`` edges. The arming flop keeps the parity that it saw, and the capture is
+taken only while the parity still has that value, so a word whose frame ends before its last rising edge is
+never written, however late ``spi_csn`` rises, and the next frame's first edge captures nothing. Three flops
+stay off the scan chains: the arming flop and the parity it keeps, because on the falling edge they would take
+their neighbour's bit in the same shift cycle, and the frame parity, so that no scan path reaches its clock.
+At 20 MHz the core takes a write about 24 to 31 ns after the last rising edge, and the next word completes 32
+bit periods (1.6 us) later. For reads, the 8 turnaround bits (400 ns at 20 MHz) cover the crossing and a wait
+of up to one tree walk. An answer that comes later than 30 cycles after the address is complete is sent as
+zeros, and the tree read path waits at most one walk, well inside that. Each later word of a burst is fetched
+while the word before it is sent. MISO is launched on the rising ``spi_sclk`` edge, for the reason given under
+the port budgets.
 
 Memory BIST runs March C- over each SRAM's BIST port at ``clk``. It is started over SPI and accepted only
 while the pixel path is held in reset and the tree engine is idle. March C- makes ten accesses a word, so

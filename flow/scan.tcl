@@ -9,11 +9,14 @@ set scan_chain_count 4
 # Swap every flop for its scan twin
 # The twin has two more pins, so each flop is made anew under its own name and takes
 # its old connections. A flop behind a clock inverter works on the falling edge and would
-# take its neighbour's bit in the same shift cycle, so it keeps its plain cell.
+# take its neighbour's bit in the same shift cycle, so it keeps its plain cell. So does the
+# SPI frame parity, whose clock mux passes spi_csn outside test mode, so that no scan path
+# reaches that clock.
 proc replace_scan_flops {} {
   set db [ord::get_db]
   set count 0
   set falling {}
+  set frame {}
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
     if {![info exists ::scan_twin($master)]} {
@@ -22,6 +25,10 @@ proc replace_scan_flops {} {
     set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
     if {$clock_driver ne "NULL" && [string match sg13g2_inv_* [[[$clock_driver getInst] getMaster] getName]]} {
       lappend falling [$inst getName]
+      continue
+    }
+    if {$clock_driver ne "NULL" && [string match *u_frame_start_mux* [[$clock_driver getInst] getName]]} {
+      lappend frame [$inst getName]
       continue
     }
     set name [$inst getName]
@@ -41,6 +48,7 @@ proc replace_scan_flops {} {
   }
   puts "scan flops: $count"
   puts "falling-edge flops left off the chains: [llength $falling] $falling"
+  puts "SPI frame flops left off the chains: [llength $frame] $frame"
 }
 
 proc is_scan_flop {inst} {

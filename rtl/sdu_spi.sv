@@ -3,7 +3,8 @@
 // Requests cross to clk as toggles through two-flop synchronizers, with address and data held
 // stable until the other side has seen the toggle. A completed write is captured at its last rising
 // edge from flops that spi_csn does not clear, armed at the falling edge before, so spi_csn rising
-// right after that edge cannot race the capture. Read data is fetched during the turnaround
+// right after that edge cannot race the capture. The arming holds only within its frame, which a
+// parity that flips at each frame start tells. Read data is fetched during the turnaround
 // byte and during each word for the next one, so the master never waits. The answer comes back
 // as held data and a toggle, and is captured into an spi_sclk register before MISO sends it.
 module sdu_spi (
@@ -34,7 +35,11 @@ module sdu_spi (
   logic        word_last_bit;
   logic        header_done;
   logic        frame_open;
+  logic        frame_start_clock;
+  logic        frame_start_parity;
   logic        write_armed;
+  logic        write_armed_parity;
+  logic        write_due;
 
   logic        write_toggle;
   logic [15:0] write_address_held;
@@ -104,19 +109,43 @@ module sdu_spi (
     end
   end
 
-  // Write arming on the falling edge
-  // The falling edge before a write word's last bit samples spi_csn as data, which the pin timing
-  // holds stable there, so a word cut short before that edge is never armed. This flop stays off the
-  // scan chains, since on the falling edge it would take its neighbour's bit in the same shift cycle.
+  // Frame starts
+  // The parity flips as spi_csn falls, ahead of the frame's first rising edge and far from any capture.
+  // In test mode it joins the SPI domain.
   assign frame_open = test_mode | ~spi_csn;
 
+  sdu_clock_mux u_frame_start_mux (
+    .clock_functional (~spi_csn),
+    .clock_test       (spi_clock),
+    .select_test      (test_mode),
+    .clock_out        (frame_start_clock)
+  );
+
+  always_ff @(posedge frame_start_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start_parity <= 1'b0;
+    end else begin
+      frame_start_parity <= ~frame_start_parity;
+    end
+  end
+
+  // Write arming on the falling edge
+  // The falling edge before a write word's last bit samples spi_csn as data, which the pin timing
+  // holds stable there, so a word cut short before that edge is never armed. The arming keeps the
+  // frame parity, and the capture is taken only in the same frame, so a word cut after its 31st bit is
+  // dropped however late spi_csn rises. These two flops stay off the scan chains, since on the falling
+  // edge they would take their neighbour's bit in the same shift cycle.
   always_ff @(negedge spi_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_armed <= 1'b0;
+      write_armed_parity <= 1'b0;
     end else begin
       write_armed <= word_last_bit & ~read_frame & frame_open;
+      write_armed_parity <= frame_start_parity;
     end
   end
+
+  assign write_due = write_armed & (write_armed_parity == frame_start_parity);
 
   // Completed writes, kept through spi_csn until the core has taken them
   always_ff @(posedge spi_clock or negedge rst_n) begin
@@ -124,7 +153,7 @@ module sdu_spi (
       write_toggle <= 1'b0;
       write_address_held <= '0;
       write_data_held <= '0;
-    end else if (write_armed) begin
+    end else if (write_due) begin
       write_toggle <= ~write_toggle;
       write_address_held <= word_address;
       write_data_held <= {shift_in, spi_mosi};

@@ -245,6 +245,8 @@ foreach inst [concat $instances_of_kind(other_sequential) $instances_of_kind(lat
       set group spare
     } elseif {[string match {*u_core.u_spi.write_armed*} $inst]} {
       set group falling
+    } elseif {[string match {*u_core.u_spi.frame_start_parity*} $inst]} {
+      set group frame
     } else {
       set group other
     }
@@ -257,6 +259,8 @@ foreach key [lsort [array names others]] {
     puts "not on chains: [llength $others($key)] $cell in spare groups"
   } elseif {$group eq "falling"} {
     puts "not on chains: [llength $others($key)] $cell on the falling SPI edge ([lindex $others($key) 0])"
+  } elseif {$group eq "frame"} {
+    puts "not on chains: [llength $others($key)] $cell on the SPI frame clock ([lindex $others($key) 0])"
   } else {
     puts "FAIL flops on no chain: [llength $others($key)] $cell, first [lindex $others($key) 0]"
     incr failures

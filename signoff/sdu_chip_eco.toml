@@ -86,6 +86,13 @@ name = [
 ]
 reason = "the board's 10 pF lies above the pad's own capacitance limit and inside its delay tables"
 
+# The SPI frame start clock, on spi_csn falling, comes at most once a frame, and every frame is longer than an
+# spi_sclk period, so that period is its limit
+[[timing.clock]]
+name = "spi_frame"
+modes = ["func", "bist"]
+period_ns = 50.0
+
 # Crossings between pix_clk and clk
 [[crossing]]
 scheme = "synchroniser"
@@ -118,6 +125,11 @@ from = [
   "u_core.u_spi.read_data_held",
 ]
 reason = "held address and data, read only after the toggle or acknowledge that announces them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.frame_start_parity"]
+reason = "the SPI frame parity flips as spi_csn falls, while spi_sclk is idle, and is read at the frame's own spi_sclk edges, the first of them 30 ns or more later under the pin timing"
 
 # Asynchronous inputs
 [[crossing]]
