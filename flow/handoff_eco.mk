@@ -45,7 +45,8 @@ handoff-eco-synth: handoff-eco-source
 # Layout and GDS of the ECO
 # The rules stand only where the ECO's folder is not the flow's own, since the GDS step runs
 # again from this Makefile with PNR_DIR set to the ECO's folder. There the ECO's database and
-# DEF are given as old (-o), so that no rule of the flow's own steps makes them anew.
+# DEF are given as old (-o), so that no rule of the flow's own steps makes them anew. That also
+# hides a new DEF from the GDS rule, so a GDS older than the ECO's DEF is removed first.
 ifneq ($(abspath $(ECO_DIR)),$(abspath $(PNR_DIR)))
 
 HANDOFF_ECO_INPUTS = flow/common.tcl flow/spares.tcl flow/handoff_eco.tcl $(PNR_HOOK_FILES) $(CONSTRAINTS)
@@ -57,6 +58,10 @@ $(ECO_DIR)/final.odb: $(PNR_DIR)/final.odb $(STEP_SUMS)/handoff_eco.sum
 	ECO_DIR=$(ECO_DIR) $(LAYOUT_ENV) $(PNR) -exit -log $(ECO_DIR)/handoff_eco.log flow/handoff_eco.tcl
 
 handoff-eco-gds: $(ECO_DIR)/final.odb
+	@if [ -f $(ECO_DIR)/final.gds ] && [ $(ECO_DIR)/final.def -nt $(ECO_DIR)/final.gds ]; then \
+	  echo "handoff-eco-gds: the GDS is older than the ECO's DEF, so it is made again"; \
+	  rm -f $(ECO_DIR)/final.gds; \
+	fi
 	$(MAKE) --no-print-directory gds PNR_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def
 
 endif
