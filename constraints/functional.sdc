@@ -111,10 +111,17 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks s
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
 
-# Crossing from the SPI frame start
-# The parity flips as spi_csn falls while spi_sclk is idle, and the arming and capture flops read it at
-# the frame's edges, the first of them 60% of a period (30 ns) or more later under the pin timing. The
-# bound keeps it settled well before that edge, and there is no hold relation, since spi_sclk has no edge
-# near a falling spi_csn.
+# Crossings between the SPI frame start and spi_sclk
+# As spi_csn falls, the frame parity takes the inverse of the arming's parity, which falling spi_sclk edges
+# load. The two change far apart: spi_csn falls while spi_sclk is idle, 50 ns or more after it rose and
+# 60% of a period (30 ns) or more before the frame's first rising edge, and at 20 MHz the last falling
+# edge of the frame before comes at most 25 ns after spi_csn rose. The bounds keep each path settled well
+# inside that, and there is no hold relation, since no edge of one clock comes near an edge of the other.
+# Should a slow master's last falling edge come near spi_csn falling,
+# that edge arms nothing, because spi_csn high holds the bit counters in reset, so the parity that the
+# frame flop then takes does not matter, and the frame's first falling edge loads the arming's parity
+# again.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks spi_frame]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks spi_frame]

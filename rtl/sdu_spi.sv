@@ -3,10 +3,10 @@
 // Requests cross to clk as toggles through two-flop synchronizers, with address and data held
 // stable until the other side has seen the toggle. A completed write is captured at its last rising
 // edge from flops that spi_csn does not clear, armed at the falling edge before, so spi_csn rising
-// right after that edge cannot race the capture. The arming holds only within its frame, which a
-// parity that flips at each frame start tells. Read data is fetched during the turnaround
-// byte and during each word for the next one, so the master never waits. The answer comes back
-// as held data and a toggle, and is captured into an spi_sclk register before MISO sends it.
+// right after that edge cannot race the capture. Each frame start sets a frame parity unequal to the
+// parity kept with the arming, so an arming never outlives its frame. Read data is fetched during the
+// turnaround byte and during each word for the next one, so the master never waits. The answer comes
+// back as held data and a toggle, and is captured into an spi_sclk register before MISO sends it.
 module sdu_spi (
   input  logic        spi_clock,
   input  logic        spi_csn,
@@ -110,8 +110,9 @@ module sdu_spi (
   end
 
   // Frame starts
-  // The parity flips as spi_csn falls, ahead of the frame's first rising edge and far from any capture.
-  // In test mode it joins the SPI domain.
+  // As spi_csn falls the parity takes the inverse of the arming's parity, so the capture is off until the
+  // frame's own first falling edge, however many frames passed without a clock edge. spi_csn falls ahead
+  // of the frame's first rising edge and far from any capture. In test mode it joins the SPI domain.
   assign frame_open = test_mode | ~spi_csn;
 
   sdu_clock_mux u_frame_start_mux (
@@ -125,14 +126,14 @@ module sdu_spi (
     if (!rst_n) begin
       frame_start_parity <= 1'b0;
     end else begin
-      frame_start_parity <= ~frame_start_parity;
+      frame_start_parity <= ~write_armed_parity;
     end
   end
 
   // Write arming on the falling edge
   // The falling edge before a write word's last bit samples spi_csn as data, which the pin timing
   // holds stable there, so a word cut short before that edge is never armed. The arming keeps the
-  // frame parity, and the capture is taken only in the same frame, so a word cut after its 31st bit is
+  // frame parity, and the capture is taken only while it is unchanged, so a word cut after its 31st bit is
   // dropped however late spi_csn rises. These two flops stay off the scan chains, since on the falling
   // edge they would take their neighbour's bit in the same shift cycle.
   always_ff @(negedge spi_clock or negedge rst_n) begin

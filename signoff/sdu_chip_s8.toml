@@ -122,7 +122,12 @@ reason = "held address and data, read only after the toggle or acknowledge that 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi.frame_start_parity"]
-reason = "the SPI frame parity flips as spi_csn falls, while spi_sclk is idle, and is read at the frame's own spi_sclk edges, the first of them 30 ns or more later under the pin timing"
+reason = "the SPI frame parity changes as spi_csn falls, while spi_sclk is idle, and is read at the frame's own spi_sclk edges, the first of them 30 ns or more later under the pin timing"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.write_armed_parity"]
+reason = "the arming's parity changes on falling spi_sclk edges and is read as spi_csn falls, while spi_sclk is idle, 25 ns or more after the last edge of the frame before at 20 MHz; a falling edge that comes near spi_csn falling arms nothing, so the parity it leaves is never used"
 
 # Asynchronous inputs
 [[crossing]]
