@@ -833,7 +833,8 @@ transfer.
    * - ``spi_mosi``, ``spi_sclk``
      - ignored, reads return 0 and writes are ignored
      - served as usual
-     - ignored
+     - ``spi_mosi`` is ignored. ``spi_sclk`` must not rise, though the falling edge that ends a frame's
+       last pulse may come after ``spi_csn`` has risen.
    * - ``spi_miso``
      - 0
      - as usual

@@ -1,11 +1,11 @@
 Recorded whole runs of the repaired sources
 ===========================================
 
-The three products laid out again after issue 24's repairs (runs/repairs_layouts.rst), each judged by a
-whole run of the sign-off command with ``--record`` and by the project's own scripts and case targets,
-one sign-off run at a time, in the project's checkout with ``build/`` linked to a cache folder. The
-configurations leave out the kit's extra DRC rules (4754ffe), as a release of over 10,000 cells does; no
-``--release`` run was made.
+The three products laid out again after the repairs that followed release 1.1 (runs/repairs_layouts.rst),
+each judged by a whole run of the sign-off command with ``--record`` and by the project's own scripts and
+case targets, one sign-off run at a time, in the project's checkout with ``build/`` linked to a cache
+folder. The configurations leave out the kit's extra DRC rules (4754ffe), as a release of over 10,000 cells
+does; no ``--release`` run was made.
 
 sdu_chip
 --------

@@ -305,5 +305,5 @@ Not run or not checked
   ``spi_csn`` falls while ``spi_sclk`` is idle rests on the pin timing, and the bench's frames keep it.
 - The bench drives ``spi_csn`` low 25 ns before a frame's first rising edge, half a period, where the pin
   timing's 40% budget implies 30 ns; the parity settles within the 7 ns bound either way.
-- The new case was not run at SLOTS = 10, the issue's third setting, which is not a product of this
+- The new case was not run at SLOTS = 10, which the plan accepts but which is not a product of this
   project.
