@@ -822,12 +822,15 @@ the command and address, and a flop that arms the capture on the falling edge be
 timing holds ``spi_csn`` stable. So ``spi_csn`` rising right after the last bit, whose clear reaches the shift
 logic sooner than the SPI tree's clock (1.7 to 2.1 ns at the slow corner), cannot lose the write. A word cut
 short before its last falling edge is never armed. A word cut after its 31st bit is armed, but an arming holds
-only within its frame. A parity flop flips as ``spi_csn`` falls, on a clock of its own that the pin timing
-places well away from the ``spi_sclk`` edges. The arming flop keeps the parity that it saw, and the capture is
-taken only while the parity still has that value, so a word whose frame ends before its last rising edge is
-never written, however late ``spi_csn`` rises, and the next frame's first edge captures nothing. Three flops
-stay off the scan chains: the arming flop and the parity it keeps, because on the falling edge they would take
-their neighbour's bit in the same shift cycle, and the frame parity, so that no scan path reaches its clock.
+only within its frame. Each falling edge stores a frame parity next to the arming, and the capture is taken
+only while the two are equal. As ``spi_csn`` falls, the frame parity takes the inverse of the stored one, on a
+clock of its own that the pin timing places well away from the ``spi_sclk`` edges. Every frame start therefore
+blocks the capture until the frame's own first falling edge, so a word whose frame ends before its last rising
+edge is never written, however late ``spi_csn`` rises and however many frames without a clock edge follow. The
+frame parity and the stored parity cross between the two clocks in both directions, and each path is bounded
+at 7 ns. Three flops stay off the scan chains: the arming flop and the parity it keeps, because on the falling
+edge they would take their neighbour's bit in the same shift cycle, and the frame parity, so that no scan path
+reaches its clock.
 At 20 MHz the core takes a write about 24 to 31 ns after the last rising edge, and the next word completes 32
 bit periods (1.6 us) later. For reads, the 8 turnaround bits (400 ns at 20 MHz) cover the crossing and a wait
 of up to one tree walk. An answer that comes later than 30 cycles after the address is complete is sent as
