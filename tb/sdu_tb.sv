@@ -492,6 +492,13 @@ module sdu_tb;
     value = words[0];
   endtask
 
+  // spi_csn low for half a period with no spi_sclk edge, then high for high_ns
+  task automatic spi_empty_frame(input real high_ns = CSN_HIGH_NS);
+    bit [31:0] none[$];
+    logic [31:0] unused[$];
+    spi_frame(8'h00, ADDRESS_ID, none, 0, unused, 0, SCLK_HALF_NS, high_ns);
+  endtask
+
   task automatic expect_register(input int address, input bit [31:0] wanted, input bit [31:0] mask, input string what);
     logic [31:0] value;
     spi_read1(address, value);
@@ -3226,6 +3233,7 @@ module sdu_tb;
     spi_frame(8'h00, ADDRESS_IRQ_ENABLE, words, 0, readback, 32 + 31);
     expect_register(ADDRESS_IRQ_ENABLE, 32'hd5, 32'hffffffff, "IRQ_ENABLE after a cut write");
     word_cut_after_31st_bit();
+    word_cut_then_empty_frames();
 
     // tree load and read-back in bursts
     for (int n = 0; n < 16; n++) begin
@@ -3389,6 +3397,46 @@ module sdu_tb;
         // restore all three, so that each case starts from the same values
         words = {earlier[0], earlier[1], earlier[2]};
         spi_write(ADDRESS_IRQ_ENABLE, words);
+      end
+    end
+    set_delay_mirror(earlier[1]);
+  endtask
+
+  // The same cut burst, followed by one to three empty frames, in which spi_csn falls and rises with no
+  // spi_sclk edge, and then a read or a write elsewhere. Neither the empty frames nor the frame after them may
+  // complete the cut word, however many frames have started since it was cut.
+  task automatic word_cut_then_empty_frames();
+    real rise_ns[2];
+    real high_ns;
+    logic [31:0] earlier[$];
+    logic [31:0] unused[$];
+    bit [31:0] words[$];
+    string when;
+    rise_ns = '{5.0, 400.0};
+    spi_read(ADDRESS_IRQ_ENABLE, 3, earlier);
+    foreach (rise_ns[k]) begin
+      for (int empty = 1; empty <= 3; empty++) begin
+        for (int second_write = 0; second_write < 2; second_write++) begin
+          when = $sformatf("a word cut after its 31st bit, spi_csn %0.0f ns after the falling edge, %0s, then a %0s frame",
+                           rise_ns[k], empty == 1 ? "one empty frame" : $sformatf("%0d empty frames", empty),
+                           second_write ? "write" : "read");
+          high_ns = CSN_HIGH_NS + 15.0 * (empty - 1);
+          words = {32'h0000_005a, 32'h0000_1770};
+          spi_frame(8'h00, ADDRESS_IRQ_ENABLE, words, 0, unused, 32 + 32 + 31, SCLK_HALF_NS + rise_ns[k], high_ns);
+          repeat (empty)
+            spi_empty_frame(high_ns);
+          if (second_write)
+            spi_write1(ADDRESS_PULSE_WIDTH, 32'd9);
+          expect_register(ADDRESS_DROP_DELAY, earlier[1], 32'hffffffff, $sformatf("DROP_DELAY after %0s", when));
+          expect_register(ADDRESS_IRQ_ENABLE, 32'h5a, 32'hffffffff, $sformatf("IRQ_ENABLE after %0s", when));
+          if (second_write)
+            expect_register(ADDRESS_PULSE_WIDTH, 32'd9, 32'hffffffff,
+                            $sformatf("PULSE_WIDTH written by the frame after %0s", when));
+
+          // restore all three
+          words = {earlier[0], earlier[1], earlier[2]};
+          spi_write(ADDRESS_IRQ_ENABLE, words);
+        end
       end
     end
     set_delay_mirror(earlier[1]);
