@@ -227,8 +227,8 @@ chains and unknown after a capture too.
    :header-rows: 1
 
    * - Chain
-     - ``sdu_chip`` flops (layout of e3e1352)
-     - ``sdu_chip_s8`` flops (layout of 5f501bc)
+     - ``sdu_chip`` flops (layout of 5ba370b)
+     - ``sdu_chip_s8`` flops (layout of b7a8271)
      - Latches, the input latch included (both)
    * - 0
      - 3,481

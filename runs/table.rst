@@ -256,5 +256,35 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - not run (no GDS); sdu_chip: slew of 2 pins over in shift
      - 57.5% and 56.1% after repairs
      - 74,802 and 81,979 by the synthesis count
+   * - repairs_signoff
+     - 07da47a (six slots, the layout of d64ac2d, and derivative), cc07b86 (ECO)
+     - whole sign-off runs with --record, own scripts and cases
+     - +0.106 ns sdu_chip, +0.052 ns sdu_chip_s8 (func and bist, slow)
+     - 0.00
+     - +0.117 and +0.131 (fast)
+     - 0 router violations
+     - SIGNOFF PASS sdu_chip, sdu_chip_eco and sdu_chip_s8; DRC (main rules), LVS clean
+     - 52.9% and 52.5% placed
+     - 74,856 and 82,033 by the size check
+   * - spi_frame_repair
+     - e3e1352 (six slots and derivative), 9ab478a (ECO); sources of 5f501bc
+     - whole sign-off runs with --record, own scripts and cases
+     - +0.084 ns sdu_chip, +0.009 ns sdu_chip_s8 (func and bist, slow)
+     - 0.00
+     - +0.105 and +0.116 (fast)
+     - 0 router violations
+     - SIGNOFF PASS sdu_chip, sdu_chip_eco and sdu_chip_s8; DRC (main rules), LVS clean
+     - 52.9% and 52.4% placed
+     - 74,972 and 81,958 by the size check
+   * - frame_start_repair
+     - 5ba370b (six slots and ECO), 20b4a37 (derivative); sources of b7a8271
+     - whole sign-off runs with --record, own scripts and cases
+     - +0.040 ns sdu_chip, +0.055 ns sdu_chip_s8 (func and bist, slow)
+     - 0.00
+     - +0.121 and +0.126 (fast)
+     - 0 router violations
+     - SIGNOFF PASS sdu_chip, sdu_chip_eco and sdu_chip_s8; DRC (main rules), LVS clean; the derivative's spare check failed (156.2 um)
+     - 52.9% and 52.5% placed
+     - 74,751 and 81,689 by the synthesis count
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
