@@ -29,8 +29,8 @@ SIGNOFF_OUT ?= $(SIGNOFF_DIR)
 PLACE_PICTURE ?= $(BUILD_DIR)/layout_place.png
 CONGESTION_PICTURE ?= $(BUILD_DIR)/groute_congestion.png
 LAYOUT_PICTURE ?= $(BUILD_DIR)/layout_final.png
-# Outline of eight slots, derived in flow/floorplan.tcl
-LAYOUT_SETTINGS := CORE_WIDTH=1855.2 CORE_HEIGHT=2351.2
+# Outline of eight slots, derived in flow/floorplan.tcl, and spare reach sampled on every row
+LAYOUT_SETTINGS := CORE_WIDTH=1855.2 CORE_HEIGHT=2351.2 SPARE_ROW_STEP=1
 ECO_EDITS := flow/eco_edits_s8.tcl
 else ifeq ($(PRODUCT),sdu_chip)
 SLOTS ?= 6

@@ -122,12 +122,20 @@ proc place_spare_groups {} {
   }
   set grid_groups [llength $points]
 
-  # Row points every 20 um along every fifth row
+  # Row points every 20 um along every SPARE_ROW_STEP-th row, in the database's order (each
+  # column's pieces from the bottom up), the first counted as one. Release 1.0 takes every
+  # fifth row, which leaves out the core's bottom row; its finished layout still met the
+  # distance. The derivative takes every row, since one of its bottom-row cells lay beyond
+  # reach of every group when that row was left out.
+  set row_step 5
+  if {[info exists ::env(SPARE_ROW_STEP)]} {
+    set row_step $::env(SPARE_ROW_STEP)
+  }
   set samples {}
   set index 0
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
-    if {[incr index] % 5} {
+    if {[incr index] % $row_step} {
       continue
     }
     for {set x $bx0} {$x <= $bx1} {set x [expr {$x + 20}]} {
