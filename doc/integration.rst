@@ -228,7 +228,7 @@ chains and unknown after a capture too.
 
    * - Chain
      - ``sdu_chip`` flops (layout of 5ba370b)
-     - ``sdu_chip_s8`` flops (layout of b7a8271)
+     - ``sdu_chip_s8`` flops (layout of 50960e2)
      - Latches, the input latch included (both)
    * - 0
      - 3,481

@@ -311,7 +311,7 @@ Not run or not checked
 
 - No ``--release`` run, and the kit's extra DRC rules were not run on these layouts.
 - The derivative is not signed off: its spare check failed (above), and the layout with every row
-  sampled has had no whole run.
+  sampled has had no whole run. Its later layout of 50960e2 is signed off (runs/s8_spare_reach.rst).
 - The sign-off command checks the two SPI crossings between ``spi_sclk`` and the frame start clock only
   by their listed reasons (scheme other). That ``spi_csn`` falls while ``spi_sclk`` is idle rests on the
   pin timing, and the bench's frames keep it.

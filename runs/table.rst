@@ -286,5 +286,15 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - SIGNOFF PASS sdu_chip, sdu_chip_eco and sdu_chip_s8; DRC (main rules), LVS clean; the derivative's spare check failed (156.2 um)
      - 52.9% and 52.5% placed
      - 74,751 and 81,689 by the synthesis count
+   * - s8_spare_reach
+     - 917f6dc (derivative, the layout of 50960e2, spare reach sampled on every row)
+     - whole sign-off run with --record, own scripts and cases
+     - +0.005 ns sdu_chip_s8 (func and bist, slow)
+     - 0.00
+     - +0.043 (fast)
+     - 0 router violations
+     - SIGNOFF PASS sdu_chip_s8; DRC (main rules), LVS clean; spares within 136.5 um
+     - 52.5% placed
+     - 81,689 by the synthesis count
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
