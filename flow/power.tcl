@@ -15,9 +15,10 @@ set_voltage_domain -power VDD -ground VSS
 # run north and TopMetal2 straps east over the Metal1 rails, also across the SRAM column,
 # since the SRAMs block nothing above Metal4. The supply is fed at the edges alone, so
 # the straps are wide, and each net takes a fifth of both top layers, which carry no
-# signals.
+# signals. The two rings stand 5 um apart: a TopMetal2 line wider than 5 um, over a parallel run of
+# more than 50 um, needs 5 um of space to its neighbour (the kit's design rules, TM2.bR).
 define_pdn_grid -name core_grid -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths 20.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths 20.0 -spacings 5.0 \
   -core_offsets 5.0 -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 10.0 -pitch 50.0 -offset 15.0 \
