@@ -61,7 +61,8 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 # The project's own checks that make signoff runs after the sign-off command; other includes add theirs
 SIGNOFF_CHECKS ?= $(FLOORPLAN_CHECK_TARGET) reset-unknowns scan-shift check-supply check-cells \
   check-floorplan-case reset-unknowns-fault scan-shift-case check-supply-case check-cells-case \
-  handoff check-handoff-case check-pin-list check-pin-list-case pulse-window pulse-window-case
+  handoff check-handoff-case check-pin-list check-pin-list-case pulse-window pulse-window-case \
+  check-topmetal2 check-topmetal2-case
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -116,9 +117,10 @@ s8-%:
 # Its supply check reads the ECO run's drop files, and the hand-off views go to build/handoff/eco.
 SIGNOFF_ECO_CONFIG := signoff/sdu_chip_eco.toml
 SIGNOFF_ECO_DIR := build/signoff/sdu_chip_eco
-SIGNOFF_ECO_CHECKS ?= check-xor check-xor-case scan-shift check-supply handoff
+SIGNOFF_ECO_CHECKS ?= check-xor check-xor-case scan-shift check-supply handoff check-topmetal2
 SIGNOFF_ECO_VARS = SIGNOFF_DIR=$(SIGNOFF_ECO_DIR) SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/scan_eco \
-  HANDOFF_LAYOUT_DIR=$(ECO_DIR) HANDOFF_NAME=eco CHECK_DEF=$(ECO_DIR)/final.def
+  HANDOFF_LAYOUT_DIR=$(ECO_DIR) HANDOFF_NAME=eco CHECK_DEF=$(ECO_DIR)/final.def \
+  TOPMETAL2_GDS=$(ECO_DIR)/final.gds
 
 signoff-eco: handoff-eco
 	@failed=0; \

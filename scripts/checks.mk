@@ -90,3 +90,30 @@ check-cells-case:
 	  else echo "check-cells-case: the $$case case was caught"; fi; \
 	done; \
 	exit $$failed
+
+# Wide TopMetal2 spacing of the GDS, the kit's rule TM2.bR (scripts/check_topmetal2.py says why it
+# stands in for the kit's deck)
+TOPMETAL2_GDS ?= $(PNR_DIR)/final.gds
+TOPMETAL2_PYTHON ?= $(PYTHON_EXE)
+TOPMETAL2_CASE_DIR := $(CHECKS_DIR)/topmetal2_case
+
+.PHONY: check-topmetal2 check-topmetal2-case
+
+check-topmetal2:
+	@test -f $(TOPMETAL2_GDS) || { echo "check-topmetal2: no GDS $(TOPMETAL2_GDS)"; exit 1; }
+	$(TOPMETAL2_PYTHON) scripts/check_topmetal2.py $(TOPMETAL2_GDS) --top sdu_chip
+
+# The same check on two wide TopMetal2 lines 3 um apart, which must fail with one marker
+check-topmetal2-case:
+	rm -rf $(TOPMETAL2_CASE_DIR)
+	mkdir -p $(TOPMETAL2_CASE_DIR)
+	$(TOPMETAL2_PYTHON) tests/cases/topmetal2_close_lines.py $(TOPMETAL2_CASE_DIR)/close_lines.gds sdu_chip
+	@$(TOPMETAL2_PYTHON) scripts/check_topmetal2.py $(TOPMETAL2_CASE_DIR)/close_lines.gds --top sdu_chip \
+	  > $(TOPMETAL2_CASE_DIR)/check.log 2>&1; \
+	status=$$?; \
+	cat $(TOPMETAL2_CASE_DIR)/check.log; \
+	if [ $$status -eq 0 ]; then echo "check-topmetal2-case: FAIL: the check passed the case"; exit 1; \
+	elif ! grep -qE '^FAIL TM2.bR: 1 marker,' $(TOPMETAL2_CASE_DIR)/check.log || \
+	  ! grep -qE '^  marker at \(100.00, 21.50\): space 3.00 um' $(TOPMETAL2_CASE_DIR)/check.log; then \
+	  echo "check-topmetal2-case: FAIL: the case failed without the expected marker"; exit 1; \
+	else echo "check-topmetal2-case: the case was caught"; fi
