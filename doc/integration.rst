@@ -227,8 +227,8 @@ chains and unknown after a capture too.
    :header-rows: 1
 
    * - Chain
-     - ``sdu_chip`` flops (layout of 5ba370b)
-     - ``sdu_chip_s8`` flops (layout of 50960e2)
+     - ``sdu_chip`` flops (layout of 2da22fd)
+     - ``sdu_chip_s8`` flops (layout of 2da22fd)
      - Latches, the input latch included (both)
    * - 0
      - 3,481
@@ -280,10 +280,12 @@ the DEF. OpenROAD then reads every view back (``make check-handoff``).
    * - netlist
      - ``sdu_chip.v``
      - ``write_verilog`` without supply pins and without the cells that hold no logic (fill, decap, I/O
-       fillers, corners, bond pads), 96,114 cells. For timing with the SPEF and for simulation.
+       fillers, corners, bond pads), 95,370 cells in ``sdu_chip``'s layout of 2da22fd. For timing with the
+       SPEF and for simulation.
    * - netlist with supplies
      - ``sdu_chip_pg.v``
-     - ``write_verilog -include_pwr_gnd`` with every cell, 219,416 of them. For LVS and power checks.
+     - ``write_verilog -include_pwr_gnd`` with every cell, 218,941 of them in that layout. For LVS and
+       power checks.
    * - SPEF
      - ``sdu_chip_CORNER.spef``
      - ``extract_parasitics`` with the kit's extraction rules, ``write_spef``, one file per corner

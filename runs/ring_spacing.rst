@@ -223,3 +223,121 @@ identical, 46 empty in both; its moved, activ and missing cases caught), the sca
 (13,927 of 13,927 flops on chains), the supply check (drop 0.717% VDD and 0.389% VSS at 1.25 times the
 run's current, current density at most 37.0%), the hand-off views of the ECO layout with their read-back
 (netlist of 95,370 cells) and the wide TopMetal2 spacing (no marker on the ECO's GDS).
+
+sdu_chip_s8
+~~~~~~~~~~~
+
+``make signoff-s8 SIGNOFF_FLAGS=--record`` at 2da22fd (73f1f1e, which adds only the record above, was
+committed during the run), on the layout with the derivative's ECO list of 2da22fd (final DEF sha256
+17330e1a). The GDS had been streamed by ``make PRODUCT=sdu_chip_s8 gds`` beforehand. The sign-off command
+ran from 06:09 to 07:18 UTC, alone. Verdict::
+
+  signoff 1.6d: sdu_chip_s8 (block, ihp-sg13g2)
+  PASS  mutants      2 of 2 items passed, 787 s
+  PASS  gatesim      24 of 24 items passed, 849 s
+  PASS  ir           2 of 2 items passed, 1057 s
+  PASS  rtl          7 of 7 items passed, 1300 s
+  PASS  drc          3 of 3 items passed, 1814 s
+          note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+  PASS  lvs          27 of 27 items passed, 4130 s
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS sdu_chip_s8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The other 21 checks (lock, design, size, placement, structure, antenna, grid, bench, parasitics, equiv,
+coverage, electrical, slack, corners, macros, exceptions, clocks, constrained, sdc, crossings, power,
+routing) passed too. Figures:
+
+- Timing: setup +0.041 ns at the slow corner in func and bist (tree SRAM ``A_DOUT[44]`` to walker 0's
+  ``node_feature[2]``), shift 0 ns (``scan_in[0]`` to the first lockup latch, by case analysis, as before);
+  hold +0.088 ns at the fast corner (BIST write data into the tree SRAM's ``A_BIST_DIN[9]``).
+- IR drop 0.691% on VDD and 0.378% on VSS; power 143.2 mW (an estimate: typical corner, zero-delay
+  activity).
+- LVS: 244,009 instances, 106,850 nets and 56 ports, 0 opens and 0 shorts; routing 0 opens, shorts and
+  violations on 105,416 signal nets.
+- Coverage 99.25% of lines and 98.14% of branches; mutants 28 of 30 and 20 of 20, the survivors the cycle
+  counter's bit 23 and the tree SRAM's read enable during writes; the closure queue's ``head_mxy_1``
+  mutant was proved equivalent, as in the runs of ``sdu_chip`` and its ECO; 308 of 49,609 compare points
+  of the rtl check rest on 20,000 random cycles.
+- 81,689 synthesized and 105,968 placed cells (fill, decap, pads and SRAMs aside); bench line rate 64
+  cycles, decision latency at most 61.39 cycles, no closure dropped, as before, since the sources did not
+  change.
+
+The own scripts and case targets that make ran after the command all passed, and make ended without an
+error: the floorplan check (52.5% of 3.247 mm2 placed, 97,091 cells), reset unknowns, scan shift (15,535
+of 15,535 scan flops on chains of 3,883 and 3,884 with 2, 1, 3 and 2 latches), supply (drop 0.864% VDD and
+0.472% VSS at 1.25 times the run's current, current density at most 57.9%, VDD Metal1), decap 11.19% and
+spares (110 groups, every cell within 136.3 um of one, 1.11%), the hand-off views with their read-back
+(netlist of 106,047 cells), the pin list against ``doc/pinlist_s8.rst``, the pulse window and the wide
+TopMetal2 spacing (no marker; of 20 facing pairs under 5 um, none lies beside a part wider than 5 um
+for more than 50 um). Every case
+target caught its bad input.
+
+Pulse window and timing correlation
+-----------------------------------
+
+``make pulse-window`` in each run (line count path, insertion delays at its two registers, their sum, and
+the pulse error with the sort outputs' clock-to-pin delay):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, corner
+     - Path
+     - ``pix_clk``
+     - ``clk``
+     - Sum
+     - Pulse error
+   * - ``sdu_chip``, slow
+     - 1.117 ns
+     - 2.118 ns
+     - 3.944 ns
+     - -0.709 ns
+     - +0.806 cycle
+   * - ``sdu_chip``, fast
+     - 0.331 ns
+     - 0.764 ns
+     - 1.803 ns
+     - -0.708 ns
+     - -0.755 cycle
+   * - ``sdu_chip_s8``, slow
+     - 1.158 ns
+     - 2.412 ns
+     - 4.181 ns
+     - -0.610 ns
+     - +0.806 cycle
+   * - ``sdu_chip_s8``, fast
+     - 0.423 ns
+     - 0.869 ns
+     - 1.956 ns
+     - -0.664 ns
+     - -0.756 cycle
+
+Both layouts stay inside the window's bounds (sum at most 0.22 ns at the slow corner and at least
+-2.3 ns at the fast one), and both cases of ``make pulse-window-case`` were caught on each. The
+derivative's line count path at the slow corner is 1.158 ns, where its layout of 50960e2 had 2.304 ns;
+why the hold repair lengthened it less this time was not looked into.
+
+``make timing-correlation`` compared the layout steps' slack on each finished database with sign-off's at
+sign-off's worst 100 endpoints of each mode, corner and check, against ``signoff run --only
+electrical,slack`` (``sdu_chip``) and ``--only slack`` (the derivative) on the final DEFs made with no
+edits, which equal the finished ones. Flow minus sign-off, func mode::
+
+  sdu_chip     slow setup   -0.107 to +0.095 ns    fast hold   +0.023 to +0.122 ns
+  sdu_chip_s8  slow setup   -0.095 to +0.075 ns    fast hold   +0.029 to +0.138 ns
+
+Setup stays inside the finish step's 0.12 ns repair margin and hold inside the hold repair's 0.15 ns margin
+on both.
+
+Not run or not checked
+----------------------
+
+- No ``--release`` run, and the kit's extra DRC rules were not run on these layouts.
+- The kit's deck was run by hand on the case alone, with its TopMetal2 table; it was not run whole with its
+  recommended rules on any of the three GDS files. Its other recommended rules (npn substrate tie, pad and
+  MIM tables) were not looked at.
+- The former layouts' GDS files were not checked with ``make check-topmetal2``: the markers it found come
+  from the former floorplan drawn to a GDS from its DEF and LEF views, where the bond pads' own TopMetal2
+  was missing from the drawing.
+- The derivative's no-edit step was made in a scratch folder with three threads; ``make`` with six threads
+  was not run with an empty list.

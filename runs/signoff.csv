@@ -46,16 +46,16 @@ sdu_chip_s8,bench_power_from_ns,74092.4
 sdu_chip_s8,bench_power_to_ns,93603.3
 sdu_chip_s8,bench_pulse_error_cycles,0.962
 sdu_chip_s8,bench_record_drops,519
-sdu_chip_s8,cell_area_um2,1.83461e+06
+sdu_chip_s8,cell_area_um2,1.81894e+06
 sdu_chip_s8,core_area_um2,4.36187e+06
 sdu_chip_s8,die_area_um2,7.97781e+06
 sdu_chip_s8,excepted_endpoints,6862
 sdu_chip_s8,exceptions,30
-sdu_chip_s8,hold_slack_ns,0.042676
+sdu_chip_s8,hold_slack_ns,0.087839
 sdu_chip_s8,max_delays_ns,7.22
 sdu_chip_s8,period_ns,7.2727
-sdu_chip_s8,power_mw,144.556
+sdu_chip_s8,power_mw,143.159
 sdu_chip_s8,setup_slack_ns,0
 sdu_chip_s8,synth_cells,81689
 sdu_chip_s8,timed_endpoints,120694
-sdu_chip_s8,wire_length_um,7.08891e+06
+sdu_chip_s8,wire_length_um,7.00812e+06

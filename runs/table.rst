@@ -296,5 +296,15 @@ sign-off command in every mode at every corner. WNS and hold are in ns.
      - SIGNOFF PASS sdu_chip_s8; DRC (main rules), LVS clean; spares within 136.5 um
      - 52.5% placed
      - 81,689 by the synthesis count
+   * - ring_spacing
+     - 2da22fd (all three products, the core ring's rings 5 um apart, new timing ECO lists)
+     - whole sign-off runs with --record, own scripts and cases
+     - +0.058 ns sdu_chip, +0.041 ns sdu_chip_s8 (func and bist, slow)
+     - 0.00
+     - +0.055 and +0.088 (fast)
+     - 0 router violations
+     - SIGNOFF PASS sdu_chip, sdu_chip_eco and sdu_chip_s8; DRC (main rules), LVS clean; no TM2.bR marker (own check)
+     - 52.9% and 52.5% placed
+     - 74,751 and 81,689 by the synthesis count
 
 Each run that decided something has a record in this folder. The placed picture is ``layout_place.png``.
